@@ -42,7 +42,7 @@ First review
    * - R4
      - high
      - One normalization multiplier needed 256 to 384 cycles an event.
-     - Eight multipliers, each used three times a row at edges that differ modulo 4.
+     - Eight multipliers for each of the three products of a row (square, table scaling, gain), so a row enters every four cycles. The plan shared eight multipliers, but a shared 12-bit multiplier with its selection missed the slow corner by 126 ps in a wire-free estimate at LVT.
      - Bench latency and interval figures, first synthesis area
      - not run yet
    * - R5

@@ -205,11 +205,16 @@ Where requests meet
    Requests                                              Outcome
    ====================================================  ===========================================
    counter clear and count in the same cycle             the clear wins, the count is lost
-   ``STATUS`` clear and a reset setting the same flag    the flag stays set
-   register write of a weight or dense word and the      the sequencer wins; the access waits for a
-   sequencer reading that memory                         free window of three cycles (weight) or one
-                                                         cycle (dense), so a word is never seen half
-                                                         written
+   ``STATUS`` clear and a reset setting the same flag    the flag stays set; a ``STATUS`` write waits
+                                                         during a core reset like every access, so it
+                                                         clears ``CORE_RESET`` only after the reset
+   register access to the weight or dense memory and     the sequencer wins; the access starts only
+   the sequencer reading that memory                     after a cycle that the sequencer leaves free
+                                                         together with the next four (weight) or two
+                                                         (dense), and a weight write reads the word
+                                                         and writes the merged word three cycles
+                                                         later inside that window, so a word is never
+                                                         seen half written
    register write of any configuration value or memory   see below
    word while an event is in flight
    core reset and a register access in flight            see section Resets
@@ -232,6 +237,11 @@ rising edge of its clock. Take edge 0 as the first edge that sees the pin
 high: an object word taken at edge 2 or later is seen, and a word at edge 0
 or 1 is ignored. The same holds for ``reg_req`` after ``rst_reg_n``.
 
+A reset also takes effect two edges after the pin falls. Counting the first
+edge that sees the pin low as edge 0, the logic still runs at edges 0 and 1
+and is held in reset from edge 2. The minimum of three cycles makes sure
+that it sees at least one reset edge.
+
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
@@ -251,10 +261,12 @@ Register port reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A register port reset abandons the handshake in flight, holds ``reg_ack``
-and ``reg_rdata`` low, returns every register to its reset value (which
+and ``reg_rdata`` low from edge 2 after the pin falls, returns every register to its reset value (which
 sets ``STATUS.REG_RESET`` and clears the counters), and leaves the core and
-the memories running. It never drops an object word. A write that had not
-reached its memory is not performed. An event in flight reads the reset
+the memories running. It never drops an object word. A memory write is
+performed at the edge at which the memory's pin registers take it. A
+register port reset in effect in that cycle or earlier drops it, and a
+weight write dropped after its read leaves the whole word as it was. An event in flight reads the reset
 values from the cycle the reset takes effect, so its result is that of a
 mix of old and default configuration.
 
@@ -269,5 +281,8 @@ Both resets
 At power-up both resets are asserted together. The registers then hold
 their reset values and no event is in flight. ``STATUS.CORE_RESET`` is set
 in every cycle in which the core is in reset and the registers are not, so
-it is set after power-up only if ``rst_core_n`` rises at least three
-``clk_core`` cycles after ``rst_reg_n``.
+it is set after power-up when the first ``clk_core`` edge that sees
+``rst_core_n`` high comes at least one edge after the first that sees
+``rst_reg_n`` high, and clear when both are first seen at the same edge.
+Release ``rst_core_n`` at least two ``clk_core`` cycles after ``rst_reg_n``
+to be sure that the flag is set.

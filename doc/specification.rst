@@ -32,7 +32,7 @@ Data flow
    Query-key                   ``sac_lane_array``       the event's bank, group reduction trees
    Softmax                     ``sac_softmax``          exponent and reciprocal tables
    Value weighting             ``sac_lane_array``       the event's bank, lane accumulators
-   Normalization and pooling   ``sac_layernorm``        eight multipliers, reciprocal square root
+   Normalization and pooling   ``sac_layernorm``        24 multipliers, reciprocal square root
    Dense layers                ``sac_lane_array``,      dense memory ``u_dmem``
                                ``sac_score``
    Thresholds and result       ``sac_score``            result registers
@@ -241,7 +241,9 @@ Projection
 Twelve blocks of eight cycles run in the order query 0, key 0, query 1,
 key 1, query 2, key 2, query 3, key 3, value 0, value 1, value 2, value 3
 (matrix and round). Values come last so that their final word can wait for
-a free bank cycle while the keys are already being read.
+a free bank cycle while the keys are already being read. The value 3 word
+waits in the requantization register and passes the bank write register
+at ``S_0 + 15``.
 
 .. table:: Projection block ``j`` (0 to 11), feature ``f`` (0 to 7)
 
@@ -327,10 +329,11 @@ Normalization and pooling
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 With ``a = S_b + 4k + 18`` the first value read of a row, the row output is
-ready at ``a + 9``. The eight multipliers serve the squares at ``a + 11``,
-the scaling by the table value at ``a + 14`` and the gain at ``a + 16``.
-Rows four cycles apart use them at different edges modulo 4, and rows of
-different bursts are at least 22 cycles apart, so no two rows meet.
+ready at ``a + 9``. Each of the three products of an element has its own
+multiplier, sized to its operands: the square of the deviation at
+``a + 11``, the deviation times the table value at ``a + 14`` and the gain
+at ``a + 16``. A row enters every four cycles, so every stage holds one row
+at a time.
 
 .. table:: Normalization stages
 
@@ -394,8 +397,23 @@ The lane operand registers are busy from ``P + 2`` to ``P + 276``, a span of
 event's projection cannot start before ``P + 280``, so its first operand at
 ``P + 282`` never meets the previous event. The weight memory is read from
 ``P`` to ``P + 95``, the dense memory from ``P + 239`` to ``P + 274``, and the
-input buffer from ``P - 6`` to ``P + 86``. The spare is five cycles, and the
+input buffer from ``P - 5`` to ``P + 86``. The spare is five cycles, and the
 event interval is 280 cycles.
+
+Register access to the memories
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sequencer raises ``weight_memory_free`` in a cycle in which it presents
+no weight-memory request and will present none in the next four cycles.
+``dense_memory_free`` promises the same over the next two. A register
+access to a memory starts at the edge ``k`` that sees its free signal high,
+and the macro reads at ``c = k + 2``. A read loads the read-data holding
+register at ``c + 2``. A weight write merges its part into the word in the
+read register at ``c + 1``, the pin registers take the merged word at
+``c + 2``, and the macro writes it at ``c + 3``. The sequencer's next request
+reaches the macro at ``k + 6`` or later. A memory request presented before
+edge ``n`` is in the wrapper's pin registers at ``n``, and the macro takes
+it at ``n + 1``.
 
 Configuration reads
 ~~~~~~~~~~~~~~~~~~~
@@ -425,7 +443,8 @@ Clocks and resets
 ``clk_core`` and ``clk_reg`` come from pins and are asynchronous to each
 other. In the ``shift`` mode both run at 10 ns with ``scan_en`` held high.
 Each reset pin passes a two-stage reset synchronizer on each clock that it
-resets. Every register resets synchronously, because no ASAP7 scan flop has
+resets. The synchronizer's stages are plain flops that sample the pin, so
+its output follows the pin two edges late on both the fall and the rise. Every register resets synchronously, because no ASAP7 scan flop has
 an asynchronous reset.
 
 .. table:: Reset domains
@@ -439,14 +458,16 @@ an asynchronous reset.
    core side of the handshake
    register side of the port   ``clk_reg``           ``rst_reg_n``
    read-data holding register  ``clk_core``          none
+   memory wrapper pin and      ``clk_core``          none; their request bits follow requests that
+   read registers                                    are reset where they are made
    memories                                          none
    ==========================  ====================  =================================================
 
 The configuration belongs to the register domain, so a core reset keeps it,
 as it keeps the memories. The crossings are the request and acknowledge
 levels of the register port, each through a two-stage ``sac_sync``, the
-address, data and direction that the handshake holds stable, and the two
-resets. Each crossing path is bounded in the constraints by one core period
+address, data and direction that the handshake holds stable, the read-data
+holding register, and the two resets. Each crossing path is bounded in the constraints by one core period
 with ``set_max_delay -ignore_clock_latency`` and has no hold check.
 
 Clock gates (``sac_clock_gate``, an ASAP7 integrated clock gate whose test
