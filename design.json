@@ -60,7 +60,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 3,
     "plusargs": [
       "+test=workload",
       "+test=sizes",
@@ -71,7 +71,8 @@
       "+test=thresholds",
       "+test=saturation",
       "+test=defaults"
-    ]
+    ],
+    "timescale": "1ns/100fs"
   },
   "spec": "doc/specification.rst",
   "model": "model/sac_model.py",
