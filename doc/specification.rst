@@ -341,7 +341,7 @@ at a time.
    Edge        Work
    ==========  =============================================
    ``a + 10``  row sum and deviations ``d``
-   ``a + 11``  squares
+   ``a + 11``  squares, summed by four in carry-save form
    ``a + 12``  variance
    ``a + 13``  leading one and reciprocal square root lookup
    ``a + 14``  deviation times table value

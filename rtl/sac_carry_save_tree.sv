@@ -4,13 +4,15 @@ module sac_carry_save_tree #(
   parameter int WIDTH = 16,
   parameter int INPUTS = 4
 ) (
-  input  logic [WIDTH-1:0] term [INPUTS],
-  output logic [WIDTH-1:0] sum,
-  output logic [WIDTH-1:0] carry
+  input  logic [INPUTS-1:0][WIDTH-1:0] term,
+  output logic [WIDTH-1:0]             sum,
+  output logic [WIDTH-1:0]             carry
 );
 
   // Reduce three terms to two per adder, then recurse on the next level
-  // The sum and the carry add up to the sum of the terms modulo 2^WIDTH.
+  // The sum and the carry add up to the sum of the terms modulo 2^WIDTH. The
+  // terms are a packed array, since Icarus cannot connect a slice of an
+  // unpacked array to a port.
   if (INPUTS == 1) begin : g_one
     assign sum = term[0];
     assign carry = '0;
@@ -22,7 +24,7 @@ module sac_carry_save_tree #(
     localparam int REST = INPUTS % 3;
     localparam int NEXT = 2 * GROUPS + REST;
 
-    logic [WIDTH-1:0] next [NEXT];
+    logic [NEXT-1:0][WIDTH-1:0] next;
 
     for (genvar i = 0; i < GROUPS; i++) begin : g_adder
       sac_carry_save #(

@@ -21,26 +21,20 @@ module sac_layernorm (
   logic [17:10] member_q;
   logic [18:10] last_q;
 
-  logic [11:0] row_term [8];
-  logic [11:0] row_sum;
-  logic [11:0] row_carry;
-  logic [11:0] deviation_term [8][3];
+  logic [8:0][11:0] deviation_term [8];
   logic [11:0] deviation_sum [8];
   logic [11:0] deviation_carry [8];
   logic signed [11:0] deviation_q [8];
 
-  logic square_select;
-  logic scale_select;
-  logic gain_select;
-  logic signed [11:0] multiplicand [8];
-  logic signed [11:0] multiplier [8];
-  logic signed [23:0] addend [8];
-  logic [23:0] product_term [8][13];
-  logic [23:0] product_sum [8];
-  logic [23:0] product_carry [8];
-  logic signed [23:0] product_q [8];
+  logic [10:0] magnitude [8];
+  logic [6:0][21:0] square_term [8];
+  logic [27:0][23:0] quad_term [2];
+  logic [23:0] quad_sum [2];
+  logic [23:0] quad_carry [2];
+  logic [23:0] quad_sum_q [2];
+  logic [23:0] quad_carry_q [2];
 
-  logic [24:0] variance_term [8];
+  logic [3:0][24:0] variance_term;
   logic [24:0] variance_sum;
   logic [24:0] variance_carry;
   logic [24:0] variance_q;
@@ -49,17 +43,60 @@ module sac_layernorm (
   logic [4:0] leading;
   logic [4:0] fraction;
   logic [7:0] rsqrt;
-  logic [7:0] rsqrt_q;
+  logic [10:0] rsqrt_window;
+  logic [4:0] rsqrt_negative;
+  logic [4:0] rsqrt_one;
+  logic [4:0] rsqrt_two;
+  logic [4:0] rsqrt_negative_q;
+  logic [4:0] rsqrt_one_q;
+  logic [4:0] rsqrt_two_q;
   logic [3:0] normalize_shift_q;
 
+  logic [12:0] normalize_multiple [8][5];
+  logic [12:0] normalize_partial [8][5];
+  logic [5:0][18:0] normalize_term [8];
+  logic [18:0] normalize_sum [8];
+  logic [18:0] normalize_carry [8];
+  logic signed [18:0] normalize_product_q [8];
   logic signed [7:0] normalized [8];
-  logic signed [7:0] normalized_q [8];
+  logic [8:0] normalized_window [8];
+  logic [3:0] normalized_negative [8];
+  logic [3:0] normalized_one [8];
+  logic [3:0] normalized_two [8];
+  logic [3:0] normalized_negative_q [8];
+  logic [3:0] normalized_one_q [8];
+  logic [3:0] normalized_two_q [8];
+
+  logic [8:0] gain_multiple [8][4];
+  logic [8:0] gain_partial [8][4];
+  logic [4:0][23:0] gain_term [8];
+  logic [23:0] gain_term_sum [8];
+  logic [23:0] gain_term_carry [8];
+  logic [23:0] offset [8];
+  logic [23:0] gain_sum [8];
+  logic [23:0] gain_carry [8];
+  logic signed [23:0] gain_product_q [8];
   logic signed [7:0] scaled [8];
   logic signed [7:0] scaled_q [8];
+
   logic signed [11:0] pool_q [8];
   logic signed [7:0] requantized_pool [8];
   logic signed [7:0] pooled_q [8];
   logic pooled_valid_q;
+
+  // Encode three multiplier bits as a radix-4 Booth digit
+  // The digit -2 b2 + b1 + b0 comes back as its sign, a one and a two. The
+  // two is taken as b2 ^ b1, which is right whenever the one is low, because
+  // the multiplexers give the one priority.
+  function automatic logic [2:0] booth_digit(input logic [2:0] window);
+    logic negative;
+    logic one;
+    logic two;
+    negative = window[2];
+    one = window[1] ^ window[0];
+    two = window[2] ^ window[1];
+    return {negative, two, one};
+  endfunction
 
   // Track the row through the stages (a + 10 to a + 18)
   always_ff @(posedge clk) begin
@@ -80,30 +117,18 @@ module sac_layernorm (
     last_q[18:11] <= last_q[17:10];
   end
 
-  // Sum the row and form the deviations (a + 10)
-  // The row sum stays in carry-save form, and each deviation 8 o - sum is
-  // taken as 8 o + ~sum + ~carry + 2, with the 2 set in a zero bit of 8 o.
-  for (genvar e = 0; e < 8; e++) begin : g_row
-    assign row_term[e] = 12'(row[e]);
-  end
-
-  sac_carry_save_tree #(
-    .WIDTH(12),
-    .INPUTS(8)
-  ) u_row_tree (
-    .term(row_term),
-    .sum(row_sum),
-    .carry(row_carry)
-  );
-
+  // Form the deviations (a + 10)
+  // Each deviation 8 o - sum is taken as ~(sum + ~(8 o)), which needs no
+  // constant term, so nine terms reduce in four adder levels.
   for (genvar e = 0; e < 8; e++) begin : g_deviation
-    assign deviation_term[e][0] = (12'(row[e]) << 3) | 12'd2;
-    assign deviation_term[e][1] = ~row_sum;
-    assign deviation_term[e][2] = ~row_carry;
+    for (genvar f = 0; f < 8; f++) begin : g_term
+      assign deviation_term[e][f] = 12'(row[f]);
+    end
+    assign deviation_term[e][8] = ~(12'(row[e]) << 3);
 
     sac_carry_save_tree #(
       .WIDTH(12),
-      .INPUTS(3)
+      .INPUTS(9)
     ) u_tree (
       .term(deviation_term[e]),
       .sum(deviation_sum[e]),
@@ -114,79 +139,68 @@ module sac_layernorm (
   always_ff @(posedge clk) begin
     if (row_valid) begin
       for (int e = 0; e < 8; e++) begin
-        deviation_q[e] <= deviation_sum[e] + deviation_carry[e];
+        deviation_q[e] <= ~(deviation_sum[e] + deviation_carry[e]);
       end
     end
   end
 
-  // Share the eight multipliers (a + 11, a + 14, a + 16)
-  // Rows four cycles apart use them at different edges modulo 4, and rows of
-  // different bursts are at least 22 cycles apart, so one select at most is high.
-  assign square_select = stage_valid_q[10];
-  assign scale_select = stage_valid_q[13];
-  assign gain_select = stage_valid_q[15];
+  // Square the deviations (a + 11)
+  // With x the deviation inverted when negative and s its sign, |d| = x + s
+  // and d^2 = x^2 + s (2 x + 1). The square x^2 is the diagonal x_i 2^(2i)
+  // and the pairs x_i x_j 2^(i + j + 1) for i < j. The pair rows of x_i and
+  // x_(i+5) do not overlap and share a term, so a square has seven terms.
+  for (genvar e = 0; e < 8; e++) begin : g_square
+    assign magnitude[e] = deviation_q[e][10:0] ^ {11{deviation_q[e][11]}};
 
-  always_comb begin
-    for (int e = 0; e < 8; e++) begin
-      if (gain_select) begin
-        multiplicand[e] = 12'(normalized_q[e]);
-      end else begin
-        multiplicand[e] = deviation_q[e];
-      end
-      if (square_select) begin
-        multiplier[e] = deviation_q[e];
-      end else if (scale_select) begin
-        multiplier[e] = signed'({4'd0, rsqrt_q});
-      end else begin
-        multiplier[e] = 12'(gamma[e]);
-      end
-      if (gain_select) begin
-        addend[e] = 24'(beta[e]) <<< shift_ln;
-      end else begin
-        addend[e] = '0;
-      end
+    for (genvar i = 0; i < 11; i++) begin : g_diagonal
+      assign square_term[e][0][2 * i] = magnitude[e][i];
+      assign square_term[e][0][2 * i + 1] = 1'b0;
     end
+
+    for (genvar i = 0; i < 5; i++) begin : g_pairs
+      assign square_term[e][i + 1] = (22'(magnitude[e][10:i + 1] & {(10 - i){magnitude[e][i]}}) << (2 * i + 2))
+                                   | (22'(magnitude[e][10:i + 6] & {(5 - i){magnitude[e][i + 5]}}) << (2 * i + 12));
+    end
+
+    assign square_term[e][6] = 22'({magnitude[e] & {11{deviation_q[e][11]}}, deviation_q[e][11]});
   end
 
-  // Multiply in Baugh-Wooley form, with the offset as a thirteenth term
-  // Row 11 carries the weight of the sign bit, and the constants 2^12 and 2^23
-  // of the form sit in the free bit above rows 0 and 11.
-  for (genvar e = 0; e < 8; e++) begin : g_multiply
-    for (genvar i = 0; i < 11; i++) begin : g_row
-      if (i == 0) begin : g_first
-        assign product_term[e][i] = 24'({1'b1, ~(multiplicand[e][11] & multiplier[e][i]), multiplicand[e][10:0] & {11{multiplier[e][i]}}});
-      end else begin : g_middle
-        assign product_term[e][i] = 24'({~(multiplicand[e][11] & multiplier[e][i]), multiplicand[e][10:0] & {11{multiplier[e][i]}}}) << i;
+  // Sum the squares by four, in carry-save form
+  // No term is negative and four squares are below 2^24, so the sum and
+  // the carry add up without a wrap and may be widened.
+  for (genvar q = 0; q < 2; q++) begin : g_quad
+    for (genvar k = 0; k < 4; k++) begin : g_square
+      for (genvar i = 0; i < 7; i++) begin : g_term
+        assign quad_term[q][7 * k + i] = 24'(square_term[4 * q + k][i]);
       end
     end
-    assign product_term[e][11] = 24'({1'b1, multiplicand[e][11] & multiplier[e][11], ~(multiplicand[e][10:0] & {11{multiplier[e][11]}})}) << 11;
-    assign product_term[e][12] = addend[e];
 
     sac_carry_save_tree #(
       .WIDTH(24),
-      .INPUTS(13)
+      .INPUTS(28)
     ) u_tree (
-      .term(product_term[e]),
-      .sum(product_sum[e]),
-      .carry(product_carry[e])
+      .term(quad_term[q]),
+      .sum(quad_sum[q]),
+      .carry(quad_carry[q])
     );
   end
 
   always_ff @(posedge clk) begin
-    for (int e = 0; e < 8; e++) begin
-      product_q[e] <= product_sum[e] + product_carry[e];
+    for (int q = 0; q < 2; q++) begin
+      quad_sum_q[q] <= quad_sum[q];
+      quad_carry_q[q] <= quad_carry[q];
     end
   end
 
-  // Sum the squares into the variance (a + 12)
-  // A square is below 2^22, as a deviation is within 1785 in magnitude.
-  for (genvar e = 0; e < 8; e++) begin : g_square
-    assign variance_term[e] = 25'(product_q[e][21:0]);
+  // Sum the quads into the variance (a + 12)
+  for (genvar q = 0; q < 2; q++) begin : g_variance
+    assign variance_term[2 * q] = 25'(quad_sum_q[q]);
+    assign variance_term[2 * q + 1] = 25'(quad_carry_q[q]);
   end
 
   sac_carry_save_tree #(
     .WIDTH(25),
-    .INPUTS(8)
+    .INPUTS(4)
   ) u_variance_tree (
     .term(variance_term),
     .sum(variance_sum),
@@ -220,28 +234,142 @@ module sac_layernorm (
     .value(rsqrt)
   );
 
+  // Booth-encode the table value
+  // The value is unsigned, so a fifth digit takes its top bit.
+  assign rsqrt_window = {2'd0, rsqrt, 1'b0};
+
+  for (genvar i = 0; i < 5; i++) begin : g_rsqrt_digit
+    assign {rsqrt_negative[i], rsqrt_two[i], rsqrt_one[i]} = booth_digit(rsqrt_window[2 * i +: 3]);
+  end
+
   always_ff @(posedge clk) begin
     if (stage_valid_q[12]) begin
-      rsqrt_q <= rsqrt;
+      rsqrt_negative_q <= rsqrt_negative;
+      rsqrt_one_q <= rsqrt_one;
+      rsqrt_two_q <= rsqrt_two;
       normalize_shift_q <= leading[4:1];
     end
   end
 
+  // Multiply the deviations by the table value (a + 14)
+  // The deviation register still holds the row, as the next row loads it at
+  // this edge. The product is within 1785 * 128, so 19 bits carry it. A
+  // negative digit inverts its multiple, and each multiple has its sign bit
+  // inverted instead of extended. The ones that complete the negations and
+  // the constant -sum 2^(12 + 2i) left by the sign bits form a sixth term.
+  for (genvar e = 0; e < 8; e++) begin : g_normalize_product
+    for (genvar i = 0; i < 5; i++) begin : g_term
+      always_comb begin
+        if (rsqrt_one_q[i]) begin
+          normalize_multiple[e][i] = 13'(deviation_q[e]);
+        end else if (rsqrt_two_q[i]) begin
+          normalize_multiple[e][i] = {deviation_q[e], 1'b0};
+        end else begin
+          normalize_multiple[e][i] = '0;
+        end
+      end
+
+      assign normalize_partial[e][i] = normalize_multiple[e][i] ^ {13{rsqrt_negative_q[i]}};
+      assign normalize_term[e][i] = 19'({~normalize_partial[e][i][12], normalize_partial[e][i][11:0]}) << (2 * i);
+    end
+    assign normalize_term[e][5] = 19'h2b000
+                                | 19'({rsqrt_negative_q[3], 1'b0, rsqrt_negative_q[2], 1'b0, rsqrt_negative_q[1], 1'b0, rsqrt_negative_q[0]});
+
+    sac_carry_save_tree #(
+      .WIDTH(19),
+      .INPUTS(6)
+    ) u_tree (
+      .term(normalize_term[e]),
+      .sum(normalize_sum[e]),
+      .carry(normalize_carry[e])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 8; e++) begin
+      normalize_product_q[e] <= normalize_sum[e] + normalize_carry[e];
+    end
+  end
+
   // Requantize to the normalized value (a + 15)
-  // The scaled deviation is within 1785 * 128, so its low 19 bits carry it.
   for (genvar e = 0; e < 8; e++) begin : g_normalize
     sac_requant #(
       .IN_WIDTH(19),
       .OUT_WIDTH(8)
     ) u_requant (
-      .value(product_q[e][18:0]),
+      .value(normalize_product_q[e]),
       .shift({1'b0, normalize_shift_q}),
       .result(normalized[e])
     );
   end
 
+  // Booth-encode the normalized values
+  for (genvar e = 0; e < 8; e++) begin : g_normalized_digit
+    assign normalized_window[e] = {normalized[e], 1'b0};
+
+    for (genvar i = 0; i < 4; i++) begin : g_digit
+      assign {normalized_negative[e][i], normalized_two[e][i], normalized_one[e][i]}
+        = booth_digit(normalized_window[e][2 * i +: 3]);
+    end
+  end
+
   always_ff @(posedge clk) begin
-    normalized_q <= normalized;
+    for (int e = 0; e < 8; e++) begin
+      normalized_negative_q[e] <= normalized_negative[e];
+      normalized_one_q[e] <= normalized_one[e];
+      normalized_two_q[e] <= normalized_two[e];
+    end
+  end
+
+  // Multiply by the gain and add the offset (a + 16)
+  // The digits of n select multiples of GAMMA as above, with the constant
+  // -sum 2^(8 + 2i). The offset BETA * 2^SHIFT_LN comes late from its
+  // shifter, so it joins after the five product terms are reduced to two.
+  for (genvar e = 0; e < 8; e++) begin : g_gain_product
+    for (genvar i = 0; i < 4; i++) begin : g_term
+      always_comb begin
+        if (normalized_one_q[e][i]) begin
+          gain_multiple[e][i] = 9'(gamma[e]);
+        end else if (normalized_two_q[e][i]) begin
+          gain_multiple[e][i] = {gamma[e], 1'b0};
+        end else begin
+          gain_multiple[e][i] = '0;
+        end
+      end
+
+      assign gain_partial[e][i] = gain_multiple[e][i] ^ {9{normalized_negative_q[e][i]}};
+      assign gain_term[e][i] = 24'({~gain_partial[e][i][8], gain_partial[e][i][7:0]}) << (2 * i);
+    end
+    assign gain_term[e][4] = 24'hffab00
+                           | 24'({normalized_negative_q[e][3], 1'b0, normalized_negative_q[e][2], 1'b0,
+                                  normalized_negative_q[e][1], 1'b0, normalized_negative_q[e][0]});
+
+    sac_carry_save_tree #(
+      .WIDTH(24),
+      .INPUTS(5)
+    ) u_tree (
+      .term(gain_term[e]),
+      .sum(gain_term_sum[e]),
+      .carry(gain_term_carry[e])
+    );
+
+    assign offset[e] = 24'(beta[e]) <<< shift_ln;
+
+    sac_carry_save #(
+      .WIDTH(24)
+    ) u_offset_adder (
+      .a(gain_term_sum[e]),
+      .b(gain_term_carry[e]),
+      .c(offset[e]),
+      .sum(gain_sum[e]),
+      .carry(gain_carry[e])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 8; e++) begin
+      gain_product_q[e] <= gain_sum[e] + gain_carry[e];
+    end
   end
 
   // Requantize to the scaled value (a + 17)
@@ -250,14 +378,16 @@ module sac_layernorm (
       .IN_WIDTH(24),
       .OUT_WIDTH(8)
     ) u_requant (
-      .value(product_q[e]),
+      .value(gain_product_q[e]),
       .shift({1'b0, shift_ln}),
       .result(scaled[e])
     );
   end
 
   always_ff @(posedge clk) begin
-    scaled_q <= scaled;
+    for (int e = 0; e < 8; e++) begin
+      scaled_q[e] <= scaled[e];
+    end
   end
 
   // Accumulate the rows of objects (a + 18)
@@ -289,7 +419,9 @@ module sac_layernorm (
 
   always_ff @(posedge clk) begin
     if (stage_valid_q[18] && last_q[18]) begin
-      pooled_q <= requantized_pool;
+      for (int e = 0; e < 8; e++) begin
+        pooled_q[e] <= requantized_pool[e];
+      end
     end
   end
 
@@ -302,6 +434,9 @@ module sac_layernorm (
   end
 
   assign pooled_valid = pooled_valid_q;
-  assign pooled = pooled_q;
+
+  for (genvar e = 0; e < 8; e++) begin : g_pooled
+    assign pooled[e] = pooled_q[e];
+  end
 
 endmodule

@@ -40,11 +40,11 @@ module sac_softmax (
   logic [7:0] exponent [16];
   logic [7:0] exponent_q [16];
   logic [7:0] exponent_hold_q [16];
-  logic [9:0] partial_term [4][4];
+  logic [3:0][9:0] partial_term [4];
   logic [9:0] partial_sum [4];
   logic [9:0] partial_carry [4];
   logic [9:0] partial_sum_q [4];
-  logic [11:0] total_term [4];
+  logic [3:0][11:0] total_term;
   logic [11:0] total_sum;
   logic [11:0] total_carry;
   logic [11:1] sum_q;
@@ -56,7 +56,7 @@ module sac_softmax (
   logic [8:0] reciprocal_q;
   logic [10:0] reciprocal_triple_q;
   logic [10:0] multiple [16][4];
-  logic [15:0] product_term [16][4];
+  logic [3:0][15:0] product_term [16];
   logic [15:0] product_sum [16];
   logic [15:0] product_carry [16];
   logic [15:0] product [16];
@@ -87,8 +87,8 @@ module sac_softmax (
 
   always_ff @(posedge clk) begin
     input_index_q <= quad_index;
-    input_score_q <= score;
     for (int g = 0; g < 4; g++) begin
+      input_score_q[g] <= score[g];
       input_key_valid_q[g] <= key_valid[{2'(g), quad_index}];
     end
   end
@@ -133,7 +133,9 @@ module sac_softmax (
 
   always_ff @(posedge clk) begin
     quad_index_q <= input_index_q;
-    quad_score_q <= input_score_q;
+    for (int g = 0; g < 4; g++) begin
+      quad_score_q[g] <= input_score_q[g];
+    end
     quad_maximum_q <= quad_maximum;
   end
 
@@ -220,7 +222,9 @@ module sac_softmax (
 
   always_ff @(posedge clk) begin
     if (stage_valid_q[4]) begin
-      exponent_hold_q <= exponent_q;
+      for (int j = 0; j < 16; j++) begin
+        exponent_hold_q[j] <= exponent_q[j];
+      end
     end
   end
 
@@ -343,10 +347,14 @@ module sac_softmax (
   // weight 4g + r at e + 12 + r.
   always_ff @(posedge clk) begin
     if (stage_valid_q[10]) begin
-      weight_q <= rounded_q;
+      for (int j = 0; j < 16; j++) begin
+        weight_q[j] <= rounded_q[j];
+      end
     end
   end
 
-  assign weight = weight_q;
+  for (genvar j = 0; j < 16; j++) begin : g_weight
+    assign weight[j] = weight_q[j];
+  end
 
 endmodule

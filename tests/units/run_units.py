@@ -382,13 +382,22 @@ def lint(work, rtl):
     return failures
 
 
-def bench(work, rtl, name, arguments, check):
-    build = work / f"obj_{name}"
-    if build.exists():
-        shutil.rmtree(build)
+def bench(work, rtl, name, arguments, check, simulator):
+    sources = [str(HERE / f"{name}.sv")] + [str(rtl / file) for file in ARITHMETIC]
+    if simulator == "icarus":
+        build = work / f"iv_{name}"
+        if build.exists():
+            build.unlink()
+        command = ["iverilog", "-g2012", "-o", str(build), "-s", name] + sources
+        simulate = ["vvp", "-n", str(build)]
+    else:
+        build = work / f"obj_{name}"
+        if build.exists():
+            shutil.rmtree(build)
+        command = ["verilator", "--binary", "--timing", "-j", "4", "-Wno-fatal", "--top-module", name,
+                   "-Mdir", str(build)] + sources
+        simulate = [str(build / f"V{name}")]
     log = work / f"build_{name}.log"
-    command = ["verilator", "--binary", "--timing", "-j", "4", "-Wno-fatal", "--top-module", name, "-Mdir", str(build),
-               str(HERE / f"{name}.sv")] + [str(rtl / file) for file in ARITHMETIC]
     started = time.time()
     if run(command, log) != 0:
         print(f"  {name}: build FAIL")
@@ -396,7 +405,7 @@ def bench(work, rtl, name, arguments, check):
         return False
     print(f"  {name}: built in {time.time() - started:.0f} s, running", flush=True)
     log = work / f"run_{name}.log"
-    code = run([str(build / f"V{name}")] + arguments, log)
+    code = run(simulate + arguments, log)
     text = pathlib.Path(log).read_text()
     passed = code == 0 and f"{name}: PASS" in text and check(text)
     summary = [line for line in text.splitlines() if line.startswith(f"{name}:")]
@@ -424,16 +433,20 @@ def main():
     parser.add_argument("--only", choices=["lint", "tables", "requant", "softmax", "layernorm"])
     parser.add_argument("--corrupt", choices=["tables", "requant", "softmax", "layernorm"],
                         help="flip one expected bit of a bench, which must then fail")
+    parser.add_argument("--simulator", choices=["verilator", "icarus"], default="verilator",
+                        help="simulator of the benches; the lint always runs Verilator")
     options = parser.parse_args()
 
-    if shutil.which("verilator") is None:
-        print("FAIL: verilator not found")
-        return 1
+    tools = ["verilator"] + (["iverilog", "vvp"] if options.simulator == "icarus" else [])
+    for tool in tools:
+        if shutil.which(tool) is None:
+            print(f"FAIL: {tool} not found")
+            return 1
     work = options.work.resolve()
     work.mkdir(parents=True, exist_ok=True)
     rtl = options.rtl.resolve()
     results = {}
-    print(f"unit benches, seed {options.seed}, RTL {rtl}, work folder {work}", flush=True)
+    print(f"unit benches, seed {options.seed}, {options.simulator}, RTL {rtl}, work folder {work}", flush=True)
 
     def wanted(name):
         return options.only in (None, name)
@@ -449,7 +462,8 @@ def main():
         if options.corrupt == "tables":
             print(f"  corrupting the expected value of index {corrupt_one(rng, expected, (1 << 25) - 1)}")
         write_hex(work / "tables_expected.hex", expected, 25)
-        results["tables"] = bench(work, rtl, "sac_tables_tb", [f"+expected={work / 'tables_expected.hex'}"], lambda text: True)
+        arguments = [f"+expected={work / 'tables_expected.hex'}"]
+        results["tables"] = bench(work, rtl, "sac_tables_tb", arguments, lambda text: True, options.simulator)
 
     if wanted("requant"):
         rng = random.Random(f"{options.seed} requant")
@@ -461,7 +475,7 @@ def main():
         write_hex(work / "requant_expected.hex", expected, 112)
         arguments = [f"+stimulus={work / 'requant_stimulus.hex'}", f"+expected={work / 'requant_expected.hex'}",
                      f"+vectors={len(stimulus)}"]
-        results["requant"] = bench(work, rtl, "sac_requant_tb", arguments, lambda text: True)
+        results["requant"] = bench(work, rtl, "sac_requant_tb", arguments, lambda text: True, options.simulator)
 
     if wanted("softmax"):
         rng = random.Random(f"{options.seed} softmax")
@@ -474,7 +488,7 @@ def main():
         write_hex(work / "softmax_expected.hex", expected, 113)
         arguments = [f"+stimulus={work / 'softmax_stimulus.hex'}", f"+expected={work / 'softmax_expected.hex'}",
                      f"+cycles={len(stimulus)}"]
-        results["softmax"] = bench(work, rtl, "sac_softmax_tb", arguments, lambda text: True)
+        results["softmax"] = bench(work, rtl, "sac_softmax_tb", arguments, lambda text: True, options.simulator)
 
     if wanted("layernorm"):
         rng = random.Random(f"{options.seed} layernorm")
@@ -488,7 +502,7 @@ def main():
         arguments = [f"+stimulus={work / 'layernorm_stimulus.hex'}", f"+expected={work / 'layernorm_expected.hex'}",
                      f"+cycles={len(stimulus)}"]
         results["layernorm"] = bench(work, rtl, "sac_layernorm_tb", arguments,
-                                     lambda text: f"{pulses} pooled vectors" in text)
+                                     lambda text: f"{pulses} pooled vectors" in text, options.simulator)
 
     failed = [name for name, passed in results.items() if not passed]
     print("PASS" if not failed else f"FAIL: {', '.join(failed)}")
