@@ -431,7 +431,8 @@ Configuration reads
    ``GAMMA``, ``BETA``, ``SHIFT_LN``              ``t + 147`` to ``t + 262``
    ``SHIFT_POOL``                                 ``t + 264``
    dense memory                                   ``t + 256`` to ``t + 291``
-   ``BIAS1``, ``SHIFT_D1``                        ``t + 268`` to ``t + 292``
+   ``BIAS1``                                      ``t + 267`` to ``t + 291``
+   ``SHIFT_D1``                                   ``t + 268`` to ``t + 292``
    ``BIAS2``                                      ``t + 296``
    ``SHIFT_D2``                                   ``t + 297``
    ``THRESHOLD``                                  ``t + 298``

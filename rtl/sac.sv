@@ -155,7 +155,6 @@ module sac #(
   logic               pooled_valid;
   logic signed [7:0]  pooled [8];
   logic               hidden_load;
-  logic [1:0]         hidden_round;
   logic               dense_sum_load;
   logic               score_load;
   logic               result_load;
@@ -321,7 +320,6 @@ module sac #(
     .row_last(row_last),
     .row_pooled(row_pooled),
     .hidden_load(hidden_load),
-    .hidden_round(hidden_round),
     .dense_sum_load(dense_sum_load),
     .score_load(score_load),
     .result_load(result_load),
@@ -473,7 +471,6 @@ module sac #(
     .reset(core_reset),
     .group_sum(group_sum),
     .hidden_load(hidden_load),
-    .hidden_round(hidden_round),
     .dense_sum_load(dense_sum_load),
     .score_load(score_load),
     .result_load(result_load),

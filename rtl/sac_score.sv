@@ -5,7 +5,6 @@ module sac_score (
   input  logic               reset,
   input  logic signed [19:0] group_sum [4],
   input  logic               hidden_load,
-  input  logic [1:0]         hidden_round,
   input  logic               dense_sum_load,
   input  logic               score_load,
   input  logic               result_load,
@@ -24,6 +23,8 @@ module sac_score (
   output logic [3:0]         res_trig
 );
 
+  logic [1:0] round_q;
+  logic signed [15:0] bias_q [4];
   logic signed [20:0] biased [4];
   logic signed [7:0] activation [4];
   logic [6:0] hidden_q [16];
@@ -37,10 +38,27 @@ module sac_score (
   logic [15:0] res_score_q;
   logic [3:0] res_trig_q;
 
+  // Count the first layer's rounds
+  // A round's biases are selected a cycle ahead, so that the selection stays
+  // off the path from the group sums through the adder and requantization.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      round_q <= '0;
+    end else if (hidden_load) begin
+      round_q <= round_q + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < 4; g++) begin
+      bias_q[g] <= bias1[4 * round_q + g];
+    end
+  end
+
   // Add the first layer's biases
   always_comb begin
     for (int g = 0; g < 4; g++) begin
-      biased[g] = 21'(group_sum[g]) + 21'(bias1[4 * hidden_round + g]);
+      biased[g] = 21'(group_sum[g]) + 21'(bias_q[g]);
     end
   end
 
@@ -60,7 +78,7 @@ module sac_score (
   always_ff @(posedge clk) begin
     if (hidden_load) begin
       for (int g = 0; g < 4; g++) begin
-        hidden_q[4 * hidden_round + g] <= activation[g][6:0];
+        hidden_q[4 * round_q + g] <= activation[g][6:0];
       end
     end
   end

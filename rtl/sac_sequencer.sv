@@ -52,7 +52,6 @@ module sac_sequencer (
   output logic        row_last,
   output logic        row_pooled,
   output logic        hidden_load,
-  output logic [1:0]  hidden_round,
   output logic        dense_sum_load,
   output logic        score_load,
   output logic        result_load,
@@ -119,7 +118,6 @@ module sac_sequencer (
     logic [2:0] dense_quad;
     logic       hidden_operand;
     logic       hidden_load;
-    logic [1:0] hidden_round;
     logic       dense_sum_load;
     logic       score_load;
     logic       result_load;
@@ -258,7 +256,6 @@ module sac_sequencer (
     for (int round = 0; round < 4; round++) begin
       if (edge_index == HIDDEN_LOAD + 8 * round) begin
         s.hidden_load = 1'b1;
-        s.hidden_round = 2'(round);
       end
     end
     if (edge_index == DENSE_SUM_LOAD) begin
@@ -545,7 +542,6 @@ module sac_sequencer (
 
   // Scoring
   assign hidden_load = step_q.hidden_load;
-  assign hidden_round = step_q.hidden_round;
   assign dense_sum_load = step_q.dense_sum_load;
   assign score_load = step_q.score_load;
   assign result_load = step_q.result_load;
