@@ -1,0 +1,59 @@
+# Flow settings for sac
+
+# Design
+SAC_ROOT := $(abspath $(dir $(DESIGN_CONFIG))..)
+SAC_BUILD ?= $(SAC_ROOT)/build/sac
+SAC_RTL_DIR ?= $(SAC_ROOT)/rtl
+export PLATFORM = asap7
+export DESIGN_NAME = sac
+export DESIGN_NICKNAME = sac
+export VERILOG_FILES = $(sort $(wildcard $(SAC_RTL_DIR)/*.sv))
+export SDC_FILE = $(SAC_ROOT)/constraints/sac_func.sdc
+export SAC_SDC = $(SDC_FILE)
+export NUM_CORES = 8
+export OR_SEED = 7
+
+# Memories
+SAC_MACROS = fakeram7_64x256 fakeram7_256x32 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach macro,$(SAC_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(SAC_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Corners
+# The memories have a typical view only, so the same file serves both corners.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Synthesis
+# LVT first gives the flops and clock buffers. Synthesis leaves SLVT out
+# (flow.mk), so it enters only where timing repair needs it.
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ABC_CLOCK_PERIOD_IN_PS = 891
+
+# Floorplan
+-include $(SAC_BUILD)/floorplan/floorplan.mk
+export FOOTPRINT_TCL = $(SAC_BUILD)/floorplan/pins.tcl
+export MACRO_PLACEMENT_TCL = $(SAC_BUILD)/floorplan/macros.tcl
+export POST_MACRO_PLACE_TCL = $(SAC_ROOT)/flow/check_macros.tcl
+export TAPCELL_TCL = $(SAC_ROOT)/flow/tapcell.tcl
+export PDN_TCL = $(SAC_ROOT)/flow/pdn.tcl
+export POST_PDN_TCL = $(SAC_ROOT)/flow/check_grid.tcl
+
+# Placement
+# The sliced registers are placed and fixed before global placement.
+export PRE_GLOBAL_PLACE_TCL = $(SAC_ROOT)/flow/slices.tcl
+export PLACE_DENSITY = 0.62
+export POST_DETAIL_PLACE_TCL = $(SAC_ROOT)/flow/post_place.tcl
+
+# Clock tree
+# Port delays follow the tree, so the SDC is read again after it.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(SAC_ROOT)/flow/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10

@@ -1,0 +1,101 @@
+# Physical flow through placement
+
+FLOW_HOME ?= /opt/orfs/flow
+SAC_BUILD ?= $(CURDIR)/build/sac
+SAC_RTL_DIR ?= $(CURDIR)/rtl
+SAC_RESULTS = $(SAC_BUILD)/results/asap7/sac/base
+SAC_REPORTS = $(SAC_BUILD)/reports/asap7/sac/base
+SAC_STAMPS = $(SAC_BUILD)/stamps
+PLACED_ODB = $(SAC_RESULTS)/3_place.odb
+
+# ORFS invocation
+# DONT_USE_CELLS and PLATFORM_TCL go on the command line, because the
+# platform's config.mk overwrites them. Synthesis keeps to DFFHQN flops, which
+# are swapped for scan flops after the floorplan, and maps to LVT and RVT
+# only, so that SLVT comes from timing repair on critical paths alone.
+SAC_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	FLOW_HOME=$(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(SAC_BUILD) \
+	SAC_BUILD=$(SAC_BUILD) \
+	SAC_RTL_DIR=$(SAC_RTL_DIR) \
+	PLATFORM_TCL=$(CURDIR)/flow/platform.tcl
+ORFS_SYNTH = $(ORFS) "DONT_USE_CELLS=$(SAC_DONT_USE) SDF* ICG* *_ASAP7_75t_SL"
+ORFS_LAYOUT = $(ORFS) "DONT_USE_CELLS=$(SAC_DONT_USE)"
+
+# Stage inputs
+SAC_RTL = $(sort $(wildcard $(SAC_RTL_DIR)/*.sv))
+SAC_COMMON = flow/config.mk flow/flow.mk flow/platform.tcl
+SAC_SYNTH_INPUTS = $(SAC_COMMON) $(SAC_RTL) $(wildcard constraints/*.sdc)
+SAC_FLOORPLAN_INPUTS = $(SAC_COMMON) flow/floorplan.py flow/scan_swap.tcl flow/check_macros.tcl \
+	flow/tapcell.tcl flow/pdn.tcl flow/check_grid.tcl
+SAC_PLACE_INPUTS = $(SAC_COMMON) flow/post_place.tcl flow/check_grid.tcl flow/slices.tcl flow/slice_bands.tcl
+SAC_MACRO_LEFS = $(foreach macro,fakeram7_64x256 fakeram7_256x32 fakeregfile_64x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+
+# Hash a stage's inputs
+# Rewrite the stamp only when the hash of the inputs' content and of the tool
+# command line changes, so a fresh checkout with new file dates reruns nothing.
+# Paths count from the checkout, wherever it lies.
+define sac_stamp
+	@mkdir -p $(SAC_STAMPS)
+	@{ echo '$(2)'; sha256sum $(1); } | sed 's|$(CURDIR)/||g' | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+.PHONY: synth floorplan place check-floorplan place-image check-slices slices-image
+
+synth: $(SAC_RESULTS)/1_synth.odb
+floorplan: $(SAC_RESULTS)/2_floorplan.odb
+place: $(PLACED_ODB)
+
+$(SAC_STAMPS)/synth.sha256: sac-force
+	$(call sac_stamp,$(SAC_SYNTH_INPUTS),$(ORFS_SYNTH))
+
+$(SAC_STAMPS)/floorplan.sha256: sac-force
+	$(call sac_stamp,$(SAC_FLOORPLAN_INPUTS),$(ORFS_LAYOUT))
+
+$(SAC_STAMPS)/place.sha256: sac-force
+	$(call sac_stamp,$(SAC_PLACE_INPUTS),$(ORFS_LAYOUT))
+
+sac-force:
+
+# Synthesis
+$(SAC_RESULTS)/1_synth.odb: $(SAC_STAMPS)/synth.sha256
+	$(ORFS_SYNTH) clean_synth
+	$(ORFS_SYNTH) do-yosys-canonicalize do-yosys do-1_synth
+
+# Floorplan
+# The outline comes from the synthesized area. Flops are swapped for scan
+# flops between the floorplan and the macro placement.
+$(SAC_RESULTS)/2_floorplan.odb: $(SAC_STAMPS)/floorplan.sha256 $(SAC_RESULTS)/1_synth.odb
+	python3 flow/floorplan.py --stat $(SAC_REPORTS)/synth_stat.txt --lef $(SAC_MACRO_LEFS) --out $(SAC_BUILD)/floorplan
+	$(ORFS_LAYOUT) do-2_1_floorplan
+	$(ORFS_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/scan_swap.tcl RUN_LOG_NAME_STEM=2_1_scan_swap
+	$(ORFS_LAYOUT) do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+# Placement
+$(PLACED_ODB): $(SAC_STAMPS)/place.sha256 $(SAC_RESULTS)/2_floorplan.odb
+	$(ORFS_LAYOUT) do-place
+
+# Floorplan and scan targets
+# The chains are not stitched yet, so their failure is reported but allowed.
+CHECK_FLOORPLAN_ARGS ?= --allow-unstitched
+check-floorplan: $(PLACED_ODB)
+	python3 scripts/check_floorplan.py --odb $(PLACED_ODB) --floorplan $(SAC_BUILD)/floorplan/floorplan.mk $(CHECK_FLOORPLAN_ARGS)
+
+# Layout picture
+place-image: $(SAC_BUILD)/place.png
+$(SAC_BUILD)/place.png: $(PLACED_ODB) flow/save_image.tcl
+	SAC_IMAGE_ODB=$(PLACED_ODB) SAC_IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/save_image.tcl
+
+# Slice check
+# Give SLICE_ODB to check another database, such as the routed one.
+SLICE_ODB ?= $(PLACED_ODB)
+check-slices: $(SLICE_ODB)
+	SLICE_ODB=$(SLICE_ODB) openroad -no_init -no_splash -exit scripts/check_slices.tcl
+
+# Slice picture
+slices-image: $(SAC_BUILD)/slices.png
+$(SAC_BUILD)/slices.png: $(PLACED_ODB) flow/slices_image.tcl flow/slice_bands.tcl
+	SAC_IMAGE_ODB=$(PLACED_ODB) SAC_IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/slices_image.tcl

@@ -1,0 +1,31 @@
+# Power grid
+
+# Connect the supply pins
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Build the rails and the M9 straps
+# Each rail joins every M9 strap it crosses through a stacked via. The straps
+# alternate every 2.7 um, so the 8.36 um memories and the shortest row runs
+# meet straps of both nets. Keep each via stack four cuts wide, so that M3 to
+# M7 stay free for the signals.
+define_pdn_grid -name core -voltage_domains CORE -pins {M9}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M9 -width 0.8 -spacing 1.9 -pitch 5.4 -offset 1.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M9} -max_columns 4
+
+# Join the memories
+# Run the M8 straps over the memories only, because an M8 strap over the rows
+# would cut the rails beneath it off from the M9 straps. Each memory's M4
+# supply pins join the M9 straps that cross it. Space the M8 to M9 cuts at
+# 0.114 um, because pdngen's default arrays break the deck's cut spacing.
+define_pdn_grid -name memories -voltage_domains CORE -macro \
+  -cells {fakeram7_64x256 fakeram7_256x32 fakeregfile_64x64} \
+  -halo "$::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)"
+add_pdn_stripe -grid memories -layer M8 -width 1.6 -spacing 2.0 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid memories -layers {M4 M9} -max_columns 4
+add_pdn_connect -grid memories -layers {M8 M9} -cut_pitch 0.114
