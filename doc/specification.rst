@@ -512,9 +512,12 @@ synthesis and the final outline is set from the first routed run.
    south-east             register port, synchronizers, configuration
    =====================  =====================================================
 
-Signals use M1 to M7. The power grid has M1 and M2 rails joined to a mesh
-on M8 and M9, which carry no signals. Static IR drop stays within 3% on each
-rail with each memory taken at 2 mW. SLVT cells are at most 32% of all
+Signals use M1 to M7, and M8 and M9 carry only the supply. The M1 and M2
+rails run east to west, as M8 does, so an M8 strap would reach only the
+rails beneath it. The rails are therefore joined by stacked vias, four cuts
+wide, to vertical M9 straps that alternate between the nets every 2.7 um,
+and M8 straps run over the memories to join their M4 supply pins to M9.
+Static IR drop stays within 3% on each rail with each memory taken at 2 mW. SLVT cells are at most 32% of all
 cells.
 
 A placement script puts three kinds of register in bit-ordered slices: the
