@@ -333,7 +333,9 @@ module sac_tb;
   expect_t pending [$];
   expect_t missed [$];
   deferred_t deferred [$];
-  int core_edges = -1;
+  bit core_pin_1 = 1'b0;
+  bit core_pin_2 = 1'b0;
+  bit core_running = 1'b0;
   bit open_event = 1'b0;
   longint open_start = 0;
   bit open_malformed = 1'b0;
@@ -422,15 +424,18 @@ module sac_tb;
     if (rst_reg_n === 1'b1) status_mirror |= STATUS_CORE_RESET;
   endfunction
 
+  // Take the capture into and out of reset two edges after the pin, as its synchronizer does
   always @(posedge clk_core) begin
     cycle = cycle + 1;
-    if (rst_core_n !== 1'b1) begin
-      if (core_edges >= 0) core_reset_seen();
-      core_edges = -1;
+    if (!core_pin_2) begin
+      if (core_running) core_reset_seen();
+      core_running = 1'b0;
     end else begin
-      if (core_edges < 1000) core_edges = core_edges + 1;
-      if (core_edges >= 2) observe_word();
+      core_running = 1'b1;
+      observe_word();
     end
+    core_pin_2 = core_pin_1;
+    core_pin_1 = rst_core_n === 1'b1;
   end
 
   // Result checks
@@ -856,11 +861,23 @@ module sac_tb;
     foreach (list[i]) if (config_mirror[list[i][6:0]] !== reset_value(list[i])) write_register(list[i], reset_value(list[i]));
   endtask
 
-  task automatic apply_case();
+  task automatic apply_case(input bit changed_only = 1'b0);
     setting_t setting;
     result_t word;
     logic [3:0] bits;
-    for (int i = 0; i < case_register_count; i++) write_register(case_registers[i][47:32], case_registers[i][31:0]);
+    logic [15:0] address;
+    logic [31:0] data;
+    bit known;
+    int count;
+    count = 0;
+    for (int i = 0; i < case_register_count; i++) begin
+      address = case_registers[i][47:32];
+      data = case_registers[i][31:0];
+      if (!changed_only || !is_mapped(address) || expected_register(address, known) !== (data & field_mask(address)) || !known) begin
+        write_register(address, data);
+        count++;
+      end
+    end
     setting.table_id = TABLE_CASE;
     for (int k = 0; k < 4; k++) setting.thresholds[k] = config_mirror[7'h10 + k][15:0];
     set_setting(setting);
@@ -872,7 +889,7 @@ module sac_tb;
       if (word[3:0] !== bits) fail($sformatf("case %s event %0d: vector trig 0x%01h, the thresholds give 0x%01h", case_name, i, word[3:0], bits));
       if (case_has_defaults && table_value[TABLE_DEFAULT][i][3:0] !== 4'h0) fail($sformatf("case %s event %0d: default trig is not 0", case_name, i));
     end
-    note($sformatf("case %s applied: %0d register writes", case_name, case_register_count));
+    note($sformatf("case %s applied: %0d register writes", case_name, count));
   endtask
 
   // Wait for every expected result, then judge the events that met a change
@@ -1378,6 +1395,89 @@ module sac_tb;
     settle();
   endtask
 
+  function automatic string direction(input bit write);
+    if (write) return "write";
+    return "read";
+  endfunction
+
+  // Give the memory words of the cut accesses known values
+  task automatic prepare_cut_words();
+    for (int part = 0; part < 8; part++) write_register(ADDR_WEIGHT + 16'h1E0 + 16'(part), sweep_data(ADDR_WEIGHT + 16'h1E0 + 16'(part), 32'h7700_0000));
+    for (int w = 200; w < 216; w++) write_register(ADDR_DENSE + 16'(w), sweep_data(ADDR_DENSE + 16'(w), 32'h0077_0000));
+  endtask
+
+  // Raise a request, cut it with a core or register-port reset after a delay, and check what was performed
+  task automatic access_cut_by_reset(input bit core, input int kind, input real delay, input int step);
+    logic [15:0] address;
+    logic [15:0] neighbour;
+    logic [31:0] data;
+    logic [31:0] old_value;
+    logic [31:0] got;
+    bit write;
+    bit known;
+    bit acknowledged;
+    real fall;
+    real risen;
+    int waited;
+    string what;
+    write = kind % 2 == 0;
+    case (kind)
+      0: address = ADDR_WEIGHT + 16'h1E0 + 16'(step % 8);
+      1: address = ADDR_WEIGHT + 16'((step * 11) % 192);
+      2: address = ADDR_DENSE + 16'(200 + step % 16);
+      3: address = ADDR_DENSE + 16'(step % 36);
+      4: address = ADDR_BIAS1 + 16'(step % 16);
+      default: address = ADDR_GAMMA + 16'(step % 8);
+    endcase
+    neighbour = kind == 0 ? ADDR_WEIGHT + 16'h1E0 + 16'((step + 1) % 8) : address;
+    old_value = expected_register(address, known);
+    data = kind == 4 ? 32'(step * 37) : ~old_value;
+    what = $sformatf("%s of %s cut by a %s reset %0.1f ns after the request", direction(write), register_name(address),
+                     core ? string'("core") : string'("register-port"), delay);
+    drive('0);
+    request_begin(write, address, data);
+    #(delay);
+    fall = $realtime;
+    acknowledged = 1'b0;
+    if (core) begin
+      rst_core_n = 1'b0;
+
+      // Only an access performed before the reset took effect may be acknowledged inside it
+      repeat (150) begin
+        @(negedge clk_core);
+        if (reg_ack === 1'b1 && !acknowledged) begin
+          acknowledged = 1'b1;
+          risen = $realtime;
+        end
+      end
+      rst_core_n = 1'b1;
+      if (acknowledged && risen > fall + 2.0 * period_ns + 60.0)
+        fail($sformatf("%s: reg_ack rose %0.1f ns into the core reset", what, risen - fall));
+      request_wait_ack(waited, got);
+      request_drop();
+      request_wait_low(waited);
+      if (write) written(address, data);
+      else if (known && got !== old_value) fail($sformatf("%s: read 0x%08h, expected 0x%08h", what, got, old_value));
+    end else begin
+      reg_reset_falls();
+      @(negedge clk_reg);
+      request_drop();
+      #(fall + 30.0 - $realtime);
+      reg_reset_rises();
+      repeat (3) @(negedge clk_reg);
+      host_busy = 1'b0;
+
+      // A withdrawn memory write is performed whole or not at all
+      if (kind == 0 || kind == 2) begin
+        read_register(address, got);
+        if (got === data) written(address, data);
+        else if (got !== old_value) fail($sformatf("%s: reads 0x%08h, neither the old 0x%08h nor the new 0x%08h", what, got, old_value, data));
+      end
+    end
+    check_mirrored(address, {" after a ", what});
+    check_mirrored(neighbour, {" after a ", what});
+  endtask
+
   // Test: core_reset
   task automatic preset_stray(input int count);
     drive('0);
@@ -1410,7 +1510,96 @@ module sac_tb;
     note($sformatf("core reset %s checked", phase));
   endtask
 
+  // Put the capture in a given state, then pulse the core reset
+  task automatic reset_capture_at(input int point, input int index, input int hold, output longint rise);
+    int cut;
+    longint target;
+    load_lines(index);
+    if (point == 1) lines[3] = '0;
+    cut = point == 0 ? 6 : (point == 1 ? 9 : 16);
+    target = last_sent + INTERVAL + (point == 3 ? 40 : 0);
+    if (target < cycle + 2) target = cycle + 2;
+    if (point <= 2) begin
+      drive_at(target, lines[0], PLAN_TABLE, index);
+      last_sent = driven_edge;
+      started++;
+      for (int line = 1; line < cut; line++) drive(lines[line]);
+      if (point == 2) drive_at(last_sent + 150, '0);
+    end else begin
+      drive_at(target, '0);
+    end
+
+    // Drop the pin: this edge and the next still take their words
+    rst_core_n = 1'b0;
+    for (int line = cut; line < 16; line++) drive(lines[line]);
+    idle(hold);
+    rst_core_n = 1'b1;
+    rise = cycle;
+  endtask
+
+  // Words in the first edges after the core leaves reset, edge 0 being the first that sees the pin high
+  task automatic words_after_reset(input int follow, input longint rise, input int full, input int single);
+    longint edge0;
+    edge0 = rise + 1;
+    load_lines(full);
+    case (follow)
+      0: send_lines_at(edge0 + 2, PLAN_TABLE, full);
+      1: begin
+        put(lines[0], PLAN_TABLE, full, '0);
+        drive(lines[0], PLAN_TABLE, full);
+        send_lines(PLAN_TABLE, full);
+      end
+      2: begin
+        drive_at(edge0 + 2, make_word(1'b1, 1'b0, 1'b0, 12'hE31, 64'h31));
+        send_lines(PLAN_TABLE, full);
+      end
+      3: begin
+        lines[15][76] = 1'b0;
+        send_lines_at(edge0 + 2, PLAN_TABLE_MALFORMED, full);
+      end
+      4: begin
+        drive_at(edge0 + 2, case_words[16 * single], PLAN_TABLE, single);
+        last_sent = driven_edge;
+        started++;
+        drive(make_word(1'b1, 1'b0, 1'b0, 12'hE32, 64'h32));
+        drive(make_word(1'b1, 1'b1, 1'b1, 12'hE33, 64'h33), PLAN_ANY);
+        drive(make_word(1'b1, 1'b0, 1'b1, 12'hE34, 64'h34));
+        drive('0);
+      end
+      default: begin
+        drive_at(edge0 + 1, make_word(1'b1, 1'b1, 1'b0, 12'hE35, 64'h35), PLAN_ANY);
+        drive(make_word(1'b1, 1'b0, 1'b1, 12'hE36, 64'h36));
+        drive(make_word(1'b1, 1'b0, 1'b0, 12'hE37, 64'h37));
+        drive('0);
+        send_lines_at(edge0 + 6, PLAN_TABLE, full);
+      end
+    endcase
+    results_planned++;
+  endtask
+
+  task automatic capture_after_reset(input int full [2], input int single);
+    string points [4];
+    string follows [6];
+    longint rise;
+    points = '{"an open event at slot 7", "an open malformed event at slot 10", "an event at edge 150", "idle"};
+    follows = '{"start at edge 2", "start held from edge 0 to 2", "stray at edge 2, start at 3",
+                "start at edge 2 without an end", "single word at 2, stray, refused start, stray end",
+                "start at edge 1, stray end at 2, stray at 3, start at 6"};
+    for (int point = 0; point < 4; point++) begin
+      for (int follow = 0; follow < 6; follow++) begin
+        reset_capture_at(point, full[0], 4 + follow, rise);
+        words_after_reset(follow, rise, full[1], single);
+        settle();
+        check_counters($sformatf(" after a core reset in %s, then %s", points[point], follows[follow]));
+      end
+    end
+    check_register(ADDR_STATUS, STATUS_CORE_RESET, " after the core resets around the capture");
+    write_register(ADDR_STATUS, STATUS_CORE_RESET);
+    note("capture after core resets in open events, in computation and in idle checked");
+  endtask
+
   task automatic test_core_reset();
+    int full [2];
     longint rise;
     longint start;
     int waited;
@@ -1613,6 +1802,41 @@ module sac_tb;
       write_register(ADDR_STATUS, STATUS_CORE_RESET);
       note($sformatf("access and start at the core reset release, phase %0d, checked", k));
     end
+
+    // Capture state after core resets at four points
+    full[0] = find_event(16, 1'b0);
+    full[1] = full[0] + 1;
+    while (objects_of(full[1]) != 16 || table_value[TABLE_CASE][full[1]][32]) full[1]++;
+    capture_after_reset(full, find_event(1, 1'b1));
+
+    // Every framing event right after a core reset, at edges 2 to 4
+    restore_defaults();
+    load_case("framing");
+    apply_case();
+    full[0] = find_event(16, 1'b0);
+    for (int i = 0; i < case_event_count; i++) begin
+      reset_capture_at(i % 4, full[0], 5, rise);
+      load_lines(i);
+      send_lines_at(rise + 3 + i / 4, PLAN_TABLE, i);
+      results_planned++;
+      settle();
+      check_counters($sformatf(" after framing event %0d at edge %0d after a core reset", i, 2 + i / 4));
+    end
+    check_register(ADDR_STATUS, STATUS_CORE_RESET, " after the framing events");
+    write_register(ADDR_STATUS, STATUS_CORE_RESET);
+    load_case("workload");
+    apply_case();
+
+    // Accesses cut by a core reset at every point of their progress
+    prepare_cut_words();
+    for (int step = 0; step < 29; step++) begin
+      for (int kind = 0; kind < 6; kind++) access_cut_by_reset(1'b1, kind, 2.05 + 0.5 * step, step);
+    end
+    check_register(ADDR_STATUS, STATUS_CORE_RESET, " after the accesses cut by core resets");
+    write_register(ADDR_STATUS, STATUS_CORE_RESET);
+    apply_case(1'b1);
+    note("accesses cut by core resets checked");
+
     check_all_registers(" at the end: configuration kept over every core reset");
     drive('0);
     send_event(14);
@@ -1650,12 +1874,50 @@ module sac_tb;
     check_mirrored(ADDR_STRAY, phase);
   endtask
 
+  // Withdraw a weight write held back by the projection with a register-port reset of a given length
+  task automatic withdrawn_write(input real phase, input real pulse, input logic [15:0] address, input logic [31:0] data,
+                                 input logic [15:0] neighbour);
+    real fall;
+    longint start;
+    longint fell;
+    wait_gap(17);
+    start = last_sent;
+    request_begin(1'b1, address, data);
+    @(negedge clk_reg);
+    while (cycle < start + 45) @(negedge clk_reg);
+    @(posedge clk_reg);
+    #(phase);
+    if (reg_ack !== 1'b0) fail($sformatf("a write of %s was acknowledged inside the projection", register_name(address)));
+    fall = $realtime;
+    fell = cycle - start;
+    reg_reset_falls();
+
+    // Drop the request inside the reset, so the write is withdrawn
+    @(negedge clk_reg);
+    request_drop();
+    #(fall + pulse - $realtime);
+    reg_reset_rises();
+    note($sformatf("register-port reset of %0.2f ns from edge %0d of an event withdrew a write of %s", pulse, fell, register_name(address)));
+    repeat (3) @(negedge clk_reg);
+    if (reg_ack !== 1'b0) fail($sformatf("reg_ack high after a reset withdrew the write of %s", register_name(address)));
+    host_busy = 1'b0;
+
+    // Let the window open, then read the word and its neighbour
+    while (cycle < start + 140) @(negedge clk_reg);
+    repeat (4) @(negedge clk_reg);
+    check_mirrored(address, $sformatf(" after a reset of %0.2f ns withdrew its write from edge %0d", pulse, fell));
+    check_mirrored(neighbour, " after a reset withdrew a write to its word");
+    check_mirrored(ADDR_STATUS, " after a reset withdrew a weight write");
+  endtask
+
   task automatic test_reg_reset();
     int waited;
     int change;
     logic [31:0] data;
     logic [31:0] pattern;
     int value;
+    real pulses [4];
+    logic [15:0] address;
     load_case("workload");
     if (!case_has_defaults) fail("workload has no results at reset values");
     apply_case();
@@ -1840,11 +2102,27 @@ module sac_tb;
         stray_window(" after a clear raised at edge 1 after a register-port reset");
         note("requests in the first cycles after a register-port reset checked");
 
+        // Withdrawn weight writes, resets of three cycles and a little more at every phase of clk_reg
+        for (int part = 0; part < 8; part++) write_register(ADDR_WEIGHT + 16'h1C0 + 16'(part), sweep_data(ADDR_WEIGHT + 16'h1C0 + 16'(part), 32'h5A00_0000));
+        pulses = '{30.0, 31.0, 33.5, 36.0};
+        for (int step = 0; step < 40; step++) begin
+          address = ADDR_WEIGHT + 16'h1C0 + 16'(step % 8);
+          withdrawn_write(0.25 + (step % 10), pulses[step / 10], address, ~weight_mirror[address[8:0]], ADDR_WEIGHT + 16'h1C0 + 16'((step + 3) % 8));
+        end
+        note("register-port resets that withdraw a waiting weight write checked");
+
         repeat (2) wait_gap(100);
         stream_run = 1'b0;
       end
     join
     settle();
+
+    // Accesses cut by a register-port reset at every point of their progress
+    prepare_cut_words();
+    for (int step = 0; step < 29; step++) begin
+      for (int kind = 0; kind < 6; kind++) access_cut_by_reset(1'b0, kind, 2.05 + 0.5 * step, step);
+    end
+    note("accesses cut by register-port resets checked");
     check_all_registers(" at the end of the register-port resets");
   endtask
 
@@ -1861,6 +2139,222 @@ module sac_tb;
     end
   endtask
 
+  // Shift settings, run after the defaults case
+  task automatic test_shifts();
+    for (int n = 0; n < 4; n++) begin
+      load_case($sformatf("shifts_%0d", n));
+      apply_case(n > 0);
+      check_all_registers($sformatf(" after applying shifts_%0d", n));
+      drive('0);
+      send_case(INTERVAL);
+      settle();
+      check_counters($sformatf(" after case shifts_%0d", n));
+    end
+  endtask
+
+  // Memory windows, run after the register tests
+
+  // Count of clk_core rising edges up to a time between edges
+  function automatic longint cycle_at(input real when);
+    return longint'($floor(when / period_ns + 0.5));
+  endfunction
+
+  // Plan an event so that a clk_reg falling edge comes a given number of edges after its start word
+  task automatic plan_offset(input int offset, output real when, output longint start);
+    longint earliest;
+    @(negedge clk_reg);
+    earliest = last_sent + INTERVAL;
+    if (earliest < cycle + 4) earliest = cycle + 4;
+    when = $realtime + 10.0;
+    while (cycle_at(when) - offset < earliest) when += 10.0;
+    start = cycle_at(when) - offset;
+  endtask
+
+  // Raise a request at a given clk_reg falling edge and complete the handshake
+  task automatic access_at(input real when, input bit write, input logic [15:0] address, input logic [31:0] data,
+                           output logic [31:0] read_data);
+    int waited;
+    string what;
+    what = {direction(write), " of ", register_name(address)};
+    host_busy = 1'b1;
+    while ($realtime < when - 5.5) @(posedge clk_reg);
+    #1;
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = write ? data : 32'h0;
+    @(negedge clk_reg);
+    if ($realtime > when + 0.01 || $realtime < when - 0.01) fail($sformatf("bench: the %s comes at %0.3f ns, planned %0.3f ns", what, $realtime, when));
+    reg_req = 1'b1;
+    request_wait_ack(waited, read_data);
+    bound_rise(waited, what);
+    request_drop();
+    request_wait_low(waited);
+    bound_fall(waited, what);
+    accesses++;
+  endtask
+
+  // Send an event and access a memory a given number of edges after its start
+  task automatic access_in_event(input int index, input int offset, input bit write, input logic [15:0] address,
+                                 input logic [31:0] data, input int table_id = TABLE_NONE);
+    real when;
+    longint start;
+    logic [31:0] got;
+    bit known;
+    logic [31:0] want;
+    setting_t later;
+    int change;
+    plan_offset(offset, when, start);
+    note($sformatf("%s of %s requested at edge %0d of event #%0d", direction(write), register_name(address), offset, index));
+    if (table_id != TABLE_NONE) change = begin_change(1'b0);
+    fork
+      begin
+        load_lines(index);
+        send_lines_at(start, PLAN_TABLE, index);
+        results_planned++;
+      end
+      begin
+        access_at(when, write, address, data, got);
+        if (write) begin
+          written(address, data);
+          if (table_id != TABLE_NONE) begin
+            later = setting_now;
+            later.table_id = table_id;
+            end_change(change, later);
+          end
+        end else begin
+          want = expected_register(address, known);
+          if (known && got !== want) fail($sformatf("%s reads 0x%08h, expected 0x%08h, read from edge %0d of an event", register_name(address), got, want, offset));
+        end
+      end
+    join
+  endtask
+
+  // Accesses to the weight memory from the start word to past the projection
+  task automatic weight_window_sweep(input int rotation [4]);
+    logic [15:0] address;
+    logic [15:0] second;
+    for (int step = 0; step < 28; step++) begin
+      case (step % 4)
+        0: begin
+          address = ADDR_WEIGHT + 16'((step * 13) % 192);
+          access_in_event(rotation[step % 4], 5 * step, 1'b0, address, 32'h0);
+        end
+        1: begin
+          address = ADDR_WEIGHT + 16'(192 + (step * 7) % 320);
+          access_in_event(rotation[step % 4], 5 * step, 1'b1, address, sweep_data(address, 32'(step) << 24));
+          check_mirrored(address, $sformatf(" after a write from edge %0d of an event", 5 * step));
+        end
+        2: begin
+          address = ADDR_WEIGHT + 16'((step * 29) % 192);
+          access_in_event(rotation[step % 4], 5 * step, 1'b1, address, weight_mirror[address[8:0]]);
+        end
+        default: begin
+          address = ADDR_WEIGHT + 16'(256 + 8 * step);
+          second = address + 16'(1 + step % 7);
+          access_in_event(rotation[step % 4], 5 * step, 1'b1, address, sweep_data(address, 32'h00C3_0000 ^ 32'(step)));
+          write_register(second, sweep_data(second, 32'h003C_0000 ^ 32'(step)));
+          check_mirrored(address, " after two writes to its word back to back");
+          check_mirrored(second, " after two writes to its word back to back");
+        end
+      endcase
+    end
+    settle();
+    note("weight memory accessed from edge 0 to 135 of events");
+  endtask
+
+  // Accesses to the dense memory around the edges at which events read it
+  task automatic dense_window_sweep(input int rotation [4], input int table_id);
+    logic [15:0] address;
+    logic [15:0] toggled;
+    logic [31:0] original;
+    setting_t setting;
+    toggled = ADDR_DENSE + 16'd33;
+    original = dense_mirror[33];
+
+    // Learn the results of the rotation with the toggled word inverted
+    write_register(toggled, ~original);
+    setting = setting_now;
+    setting.table_id = table_id;
+    set_setting(setting);
+    drive('0);
+    for (int r = 0; r < 4; r++) send_event(rotation[r]);
+    settle();
+    write_register(toggled, original);
+    setting.table_id = TABLE_CASE;
+    set_setting(setting);
+
+    for (int step = 0; step < 33; step++) begin
+      case (step % 4)
+        0: access_in_event(rotation[step % 4], 236 + 2 * step, 1'b0, ADDR_DENSE + 16'(step % 36), 32'h0);
+        1: begin
+          address = ADDR_DENSE + 16'(40 + step);
+          access_in_event(rotation[step % 4], 236 + 2 * step, 1'b1, address, sweep_data(address, 32'(step) << 20));
+          check_mirrored(address, $sformatf(" after a write from edge %0d of an event", 236 + 2 * step));
+        end
+        2: begin
+          address = ADDR_DENSE + 16'((step * 5) % 36);
+          access_in_event(rotation[step % 4], 236 + 2 * step, 1'b1, address, dense_mirror[address[7:0]]);
+        end
+        default: begin
+          if (dense_mirror[33] === original)
+            access_in_event(rotation[step % 4], 236 + 2 * step, 1'b1, toggled, ~original, table_id);
+          else
+            access_in_event(rotation[step % 4], 236 + 2 * step, 1'b1, toggled, original, TABLE_CASE);
+        end
+      endcase
+    end
+    settle();
+    if (dense_mirror[33] !== original) write_register(toggled, original);
+    setting.table_id = TABLE_CASE;
+    set_setting(setting);
+    note("dense memory accessed from edge 236 to 300 of events");
+  endtask
+
+  task automatic test_windows();
+    int rotation [4];
+    int count;
+    logic [15:0] address;
+    logic [31:0] data;
+    load_case("workload");
+    apply_case();
+
+    // Write the parts of one word back to back while idle
+    for (int part = 0; part < 8; part++) write_register(ADDR_WEIGHT + 16'h190 + 16'(part), sweep_data(ADDR_WEIGHT + 16'h190 + 16'(part), 32'h1111_0000));
+    for (int part = 0; part < 8; part++) check_mirrored(ADDR_WEIGHT + 16'h190 + 16'(part), " after its word was written part by part");
+    for (int part = 7; part >= 0; part--) begin
+      write_register(ADDR_WEIGHT + 16'h190 + 16'(part), sweep_data(ADDR_WEIGHT + 16'h190 + 16'(part), 32'h2222_0000));
+      check_mirrored(ADDR_WEIGHT + 16'h190 + 16'((part + 1) % 8), " after a write to another part of its word");
+      check_mirrored(ADDR_WEIGHT + 16'h190 + 16'(part), " after a write between reads of its word");
+    end
+    note("weight word 50 written part by part while idle");
+
+    // Write every weight part while the stream runs, then read all back
+    stream_run = 1'b1;
+    fork
+      background_stream();
+      begin
+        for (int a = 0; a < 512; a++) begin
+          address = ADDR_WEIGHT + 16'(a);
+          data = a < 192 ? weight_mirror[a] : sweep_data(address, 32'h3333_0000);
+          write_register(address, data);
+        end
+        for (int a = 0; a < 512; a++) check_mirrored(ADDR_WEIGHT + 16'(a), " after a write while the stream ran");
+        stream_run = 1'b0;
+      end
+    join
+    settle();
+    note("every weight part written and read back while the stream ran");
+
+    // Sweep accesses through the memory reads of events
+    count = 0;
+    for (int i = 0; i < case_event_count && count < 4; i++) if (objects_of(i) == 16) rotation[count++] = i;
+    weight_window_sweep(rotation);
+    dense_window_sweep(rotation, 4);
+    for (int a = 0; a < 512; a++) check_mirrored(ADDR_WEIGHT + 16'(a), " after the sweeps");
+    for (int a = 0; a < 256; a++) check_mirrored(ADDR_DENSE + 16'(a), " after the sweeps");
+    check_all_registers(" after the sweeps");
+  endtask
+
   // Watchdog
   initial begin
     #1;
@@ -1872,7 +2366,7 @@ module sac_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     period_ns = period_from_plusargs();
-    watchdog_us = test_name == "registers" ? 1000.0 : 120.0;
+    watchdog_us = test_name == "registers" ? 1000.0 : 300.0;
     if (period_ns > 0.891) watchdog_us = watchdog_us * period_ns / 0.891;
     note($sformatf("test %s, clk_core period %0.4f ns, clk_reg period 10 ns", test_name, period_ns));
     power_up();
@@ -1880,12 +2374,18 @@ module sac_tb;
       "workload": test_workload();
       "sizes": test_sizes();
       "framing": test_framing();
-      "registers": test_registers();
+      "registers": begin
+        test_registers();
+        test_windows();
+      end
       "core_reset": test_core_reset();
       "reg_reset": test_reg_reset();
       "thresholds": test_case("thresholds");
       "saturation": test_case("saturation");
-      "defaults": test_case("defaults");
+      "defaults": begin
+        test_case("defaults");
+        test_shifts();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     settle();
