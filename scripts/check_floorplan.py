@@ -218,7 +218,7 @@ def check_layers(report, facts, settings):
 def check_scan(report, facts, allow_unstitched):
     flops = facts["flops"]
     plain = [flop["name"] for flop in flops if not flop["master"].startswith("SDF")]
-    unenabled = [flop["name"] for flop in flops if flop["master"].startswith("SDF") and flop["SE"] != "scan_en"]
+    unenabled = [flop["name"] for flop in flops if flop["master"].startswith("SDF") and flop["se_from"] != "port:scan_en"]
     report.result("scan flops", not plain and not unenabled,
                   f"{len(flops)} scan flops, scan enable on scan_en" if not plain and not unenabled
                   else f"{len(plain)} plain flops {plain[:3]}, {len(unenabled)} scan enables off scan_en {unenabled[:3]}")

@@ -86,14 +86,12 @@ foreach inst [$block getInsts] {
   lappend cells "\[[quote [$master getName]], [quote [$master getType]], [box [$inst getBBox]], [expr {[$inst isPlaced] ? 1 : 0}]\]"
   if {[regexp {^(SDF|DFF)} [$master getName]]} {
     set facts "\"name\": [quote $name], \"master\": [quote [$master getName]]"
-    foreach pin {SE SI CLK} {
+    foreach pin {SE SI} {
       set iterm [$inst findITerm $pin]
-      set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
-      append facts ", \"$pin\": [quote [expr {$net eq "NULL" ? "" : [$net getName]}]]"
+      set source [expr {$iterm eq "NULL" ? "" : [source_of [$iterm getNet]]}]
+      append facts ", \"[string tolower $pin]_from\": [quote $source]"
     }
-    set scan_input [$inst findITerm SI]
-    set scan_source [expr {$scan_input eq "NULL" ? "" : [source_of [$scan_input getNet]]}]
-    append facts ", \"si_from\": [quote $scan_source], \"clock\": [quote [source_of [[$inst findITerm CLK] getNet]]]"
+    append facts ", \"clock\": [quote [source_of [[$inst findITerm CLK] getNet]]]"
     lappend flops "\{$facts\}"
   }
 }

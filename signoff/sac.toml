@@ -29,6 +29,35 @@ name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]
 
 [[timing.port]]
+name = "res_*"
+load_ff = 10
+
+[[timing.port]]
+name = "reg_*"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_out*"
+load_ff = 5
+
+# The shift mode keeps the functional budgets on the functional ports.
+[[timing.port]]
+name = "obj_*"
+modes = ["shift"]
+input_ns = [0.0, 0.320]
+
+[[timing.port]]
+name = "res_*"
+modes = ["shift"]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 
