@@ -47,13 +47,12 @@ export PDN_TCL = $(SAC_ROOT)/flow/pdn.tcl
 export POST_PDN_TCL = $(SAC_ROOT)/flow/check_grid.tcl
 
 # Placement
-# The sliced registers are placed and fixed before global placement.
-export PRE_GLOBAL_PLACE_TCL = $(SAC_ROOT)/flow/slices.tcl
+# The sliced registers are placed and fixed, and the scan chains stitched,
+# before global placement.
+export PRE_GLOBAL_PLACE_TCL = $(SAC_ROOT)/flow/global_place.tcl
 export PLACE_DENSITY = 0.62
 export POST_DETAIL_PLACE_TCL = $(SAC_ROOT)/flow/post_place.tcl
 
-# Clock tree
-# Port delays follow the tree, so the SDC is read again after it.
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(SAC_ROOT)/flow/post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
+# Later stages
+include $(SAC_ROOT)/flow/clock_tree.mk
+include $(SAC_ROOT)/flow/route.mk

@@ -1,4 +1,4 @@
-# Physical flow through placement
+# Physical flow
 
 FLOW_HOME ?= /opt/orfs/flow
 SAC_BUILD ?= $(CURDIR)/build/sac
@@ -7,6 +7,11 @@ SAC_RESULTS = $(SAC_BUILD)/results/asap7/sac/base
 SAC_REPORTS = $(SAC_BUILD)/reports/asap7/sac/base
 SAC_STAMPS = $(SAC_BUILD)/stamps
 PLACED_ODB = $(SAC_RESULTS)/3_place.odb
+CTS_ODB = $(SAC_RESULTS)/4_cts.odb
+GRT_ODB = $(SAC_RESULTS)/5_1_grt.odb
+ROUTED_ODB = $(SAC_RESULTS)/5_route.odb
+FINAL_ODB = $(SAC_RESULTS)/6_final.odb
+FINAL_GDS = $(SAC_RESULTS)/6_final.gds
 
 # ORFS invocation
 # DONT_USE_CELLS and PLATFORM_TCL go on the command line, because the
@@ -26,11 +31,14 @@ ORFS_LAYOUT = $(ORFS) "DONT_USE_CELLS=$(SAC_DONT_USE)"
 
 # Stage inputs
 SAC_RTL = $(sort $(wildcard $(SAC_RTL_DIR)/*.sv))
-SAC_COMMON = flow/config.mk flow/flow.mk flow/platform.tcl
+SAC_COMMON = flow/config.mk flow/platform.tcl
 SAC_SYNTH_INPUTS = $(SAC_COMMON) $(SAC_RTL) $(wildcard constraints/*.sdc)
 SAC_FLOORPLAN_INPUTS = $(SAC_COMMON) flow/floorplan.py flow/scan_swap.tcl flow/check_macros.tcl \
 	flow/tapcell.tcl flow/pdn.tcl flow/check_grid.tcl
-SAC_PLACE_INPUTS = $(SAC_COMMON) flow/post_place.tcl flow/check_grid.tcl flow/slices.tcl flow/slice_bands.tcl
+SAC_PLACE_INPUTS = $(SAC_COMMON) flow/post_place.tcl flow/check_grid.tcl flow/global_place.tcl flow/slices.tcl \
+	flow/slice_bands.tcl flow/scan_stitch.tcl
+SAC_CTS_INPUTS = $(SAC_COMMON) flow/clock_tree.mk flow/pre_cts.tcl flow/post_cts.tcl $(wildcard constraints/*.sdc)
+SAC_ROUTE_INPUTS = $(SAC_COMMON) flow/route.mk
 SAC_MACRO_LEFS = $(foreach macro,fakeram7_64x256 fakeram7_256x32 fakeregfile_64x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 
 # Hash a stage's inputs
@@ -43,11 +51,15 @@ define sac_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-.PHONY: synth floorplan place check-floorplan place-image check-slices slices-image
+.PHONY: synth floorplan place cts grt route final check-floorplan place-image check-slices slices-image
 
 synth: $(SAC_RESULTS)/1_synth.odb
 floorplan: $(SAC_RESULTS)/2_floorplan.odb
 place: $(PLACED_ODB)
+cts: $(CTS_ODB)
+grt: $(GRT_ODB)
+route: $(ROUTED_ODB)
+final: $(FINAL_ODB) $(FINAL_GDS)
 
 $(SAC_STAMPS)/synth.sha256: sac-force
 	$(call sac_stamp,$(SAC_SYNTH_INPUTS),$(ORFS_SYNTH))
@@ -57,6 +69,12 @@ $(SAC_STAMPS)/floorplan.sha256: sac-force
 
 $(SAC_STAMPS)/place.sha256: sac-force
 	$(call sac_stamp,$(SAC_PLACE_INPUTS),$(ORFS_LAYOUT))
+
+$(SAC_STAMPS)/cts.sha256: sac-force
+	$(call sac_stamp,$(SAC_CTS_INPUTS),$(ORFS_LAYOUT))
+
+$(SAC_STAMPS)/route.sha256: sac-force
+	$(call sac_stamp,$(SAC_ROUTE_INPUTS),$(ORFS_LAYOUT))
 
 sac-force:
 
@@ -78,9 +96,27 @@ $(SAC_RESULTS)/2_floorplan.odb: $(SAC_STAMPS)/floorplan.sha256 $(SAC_RESULTS)/1_
 $(PLACED_ODB): $(SAC_STAMPS)/place.sha256 $(SAC_RESULTS)/2_floorplan.odb
 	$(ORFS_LAYOUT) do-place
 
+# Clock tree
+$(CTS_ODB): $(SAC_STAMPS)/cts.sha256 $(PLACED_ODB)
+	$(ORFS_LAYOUT) do-cts
+
+# Global route
+$(GRT_ODB): $(SAC_STAMPS)/route.sha256 $(CTS_ODB)
+	$(ORFS_LAYOUT) do-5_1_grt
+
+# Detailed route and fill cells
+$(ROUTED_ODB): $(GRT_ODB)
+	$(ORFS_LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Metal fill, final report and GDS
+$(FINAL_ODB): $(ROUTED_ODB)
+	$(ORFS_LAYOUT) do-finish
+
+$(FINAL_GDS): $(FINAL_ODB)
+	$(ORFS_LAYOUT) do-gds
+
 # Floorplan and scan targets
-# The chains are not stitched yet, so their failure is reported but allowed.
-CHECK_FLOORPLAN_ARGS ?= --allow-unstitched
+CHECK_FLOORPLAN_ARGS ?=
 check-floorplan: $(PLACED_ODB)
 	python3 scripts/check_floorplan.py --odb $(PLACED_ODB) --floorplan $(SAC_BUILD)/floorplan/floorplan.mk $(CHECK_FLOORPLAN_ARGS)
 

@@ -1,10 +1,54 @@
-# Port budgets after the clock tree
+# After the clock tree
 
-# Read the SDC again now that the tree is built, so at_mean_arrival measures
-# each port budget from the registers' mean clock arrival, then repair.
+# Join each memory clock gate to the nearest register leaf
+set block [ord::get_db_block]
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_leaf_*_clk_core_regs [$inst getName]]} {
+    lappend leaves $inst
+  }
+}
+if {![llength $leaves]} {
+  utl::error FLW 931 "the register tree of clk_core has no leaf buffers"
+}
+foreach entry $::sac_memory_gates {
+  set gate [$block findInst [lindex $entry 0]]
+  lassign [$gate getLocation] gate_x gate_y
+  set nearest ""
+  set best 0
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $gate_x) + abs($leaf_y - $gate_y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $leaf
+      set best $distance
+    }
+  }
+  set leaf_net [[$nearest findITerm Y] getNet]
+  [$gate findITerm CLK] connect $leaf_net
+  puts [format "Clock tree: %s on %s, %.1f um away" [$gate getName] [$leaf_net getName] [expr {$best / double([$block getDbUnitsPerMicron])}]]
+}
+
+# Read the SDC again
+# With the tree built, at_mean_arrival measures each port budget from the
+# registers' mean clock arrival.
 set ::clock_tree_built 1
 read_sdc $::env(SAC_SDC)
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+
+# Report the tree
+report_clock_skew -setup
+report_clock_skew -hold
+report_tns
+report_wns
+report_worst_slack -min
+
+# Repair setup and hold at both corners
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+estimate_parasitics -placement
+report_tns
+report_wns
+report_worst_slack -min
