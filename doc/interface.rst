@@ -43,8 +43,9 @@ Position 0 is the westmost pin, and a bus is placed from bit 0 upwards.
    210-218   ``scan_out``       out    9          both          chain outputs
    ========  =================  =====  =========  ============  ===============================
 
-Chains 0 to 7 are clocked by ``clk_core`` and chain 8 by ``clk_reg``. Until
-the chains are stitched, ``scan_out`` is held low.
+Chains 0 to 7 are clocked by ``clk_core`` and chain 8 by ``clk_reg``. The
+chains are stitched in the layout, so in the RTL ``scan_in`` drives nothing
+and ``scan_out`` is held low.
 
 .. table:: Port timing, drivers and loads (times from the mean clock arrival at the registers)
 

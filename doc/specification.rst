@@ -475,6 +475,34 @@ Clock gates (``sac_clock_gate``, an ASAP7 integrated clock gate whose test
 enable is ``scan_en``) serve each lane group, each memory clock pin, and
 the input buffer's write and read clocks.
 
+Clock tree
+~~~~~~~~~~
+
+Each clock has one tree from its pin, built of LVT buffers of drive 8 and
+12 and routed on M4 to M7. Its wires are estimated with the resistance and
+capacitance of M5 while it is built and repaired. The clock gates are
+swapped for the LVT gate of drive 4 before the tree is built, because the
+smallest gate took 175 ps at the slow corner to drive a memory clock pin.
+
+The four lane-group gates are sinks of the ``clk_core`` tree, and each
+drives a tree of its own to the 428 registers of its group. The tree
+builder balances the gates against the other registers.
+
+The six memory clock gates (one on each memory clock pin, two on the input
+buffer) are taken off the clock while the tree is built, because the tree
+builder would put them on a separate tree and clocked the memories about
+370 ps after their registers in a trial. After the tree is built, each
+memory gate is joined to the net two buffer levels above the register leaf
+nearest to it. The memory is then clocked about 30 ps before its own read
+and write registers, which covers most of its 50 ps hold time on the
+inputs. The read path has a whole cycle from the memory to its read
+register, and the write registers stand beside the memory's pins, so the
+early clock costs no setup margin that is needed.
+
+After the tree, the constraints are read again so that the port budgets are
+measured from the registers' mean clock arrival, and setup and hold are
+repaired at both corners.
+
 Timing budget
 -------------
 

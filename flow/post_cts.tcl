@@ -1,6 +1,11 @@
 # After the clock tree
 
-# Join each memory clock gate to the nearest register leaf
+# Join each memory clock gate to the register tree
+# Each gate is joined to the net two buffer levels above the register leaf
+# nearest to it. With the gate's own delay the memory is then clocked about
+# 30 ps before its read and write registers, which covers most of the
+# memories' 50 ps hold time on their inputs and costs nothing on paths that
+# have a whole cycle beside the pins.
 set block [ord::get_db_block]
 set leaves {}
 foreach inst [$block getInsts] {
@@ -24,9 +29,16 @@ foreach entry $::sac_memory_gates {
       set best $distance
     }
   }
-  set leaf_net [[$nearest findITerm Y] getNet]
-  [$gate findITerm CLK] connect $leaf_net
-  puts [format "Clock tree: %s on %s, %.1f um away" [$gate getName] [$leaf_net getName] [expr {$best / double([$block getDbUnitsPerMicron])}]]
+  set tap [[$nearest findITerm A] getNet]
+  foreach iterm [$tap getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set parent [$iterm getInst]
+    }
+  }
+  set tap [[$parent findITerm A] getNet]
+  [$gate findITerm CLK] connect $tap
+  puts [format "Clock tree: %s on %s, above the leaf %s %.1f um away" [$gate getName] [$tap getName] \
+    [$nearest getName] [expr {$best / double([$block getDbUnitsPerMicron])}]]
 }
 
 # Read the SDC again
@@ -38,6 +50,9 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 # Report the tree
+foreach memory {u_ibuf u_wmem u_bank0 u_bank1 u_dmem} {
+  report_checks -path_delay min -to [get_pins $memory/u_macro/*] -format full_clock_expanded
+}
 report_clock_skew -setup
 report_clock_skew -hold
 report_tns
