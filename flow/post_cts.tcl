@@ -2,10 +2,9 @@
 
 # Join each memory clock gate to the register tree
 # Each gate is joined to the net two buffer levels above the register leaf
-# nearest to it. With the gate's own delay the memory is then clocked about
-# 30 ps before its read and write registers, which covers most of the
-# memories' 50 ps hold time on their inputs and costs nothing on paths that
-# have a whole cycle beside the pins.
+# nearest to it, so the memory is clocked before its read and write
+# registers. That covers most of the memories' 50 ps hold time on their
+# inputs and costs nothing on paths that have a whole cycle beside the pins.
 set block [ord::get_db_block]
 set leaves {}
 foreach inst [$block getInsts] {
