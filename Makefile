@@ -6,13 +6,15 @@ SIGNOFF ?= signoff
 BUILD ?= build
 NUM_CORES ?= 8
 
-.PHONY: all test signoff-function early own-checks
+.PHONY: all test signoff-function early own-checks signoff routed-checks
 
 all: test
 
 include model/model.mk
 include flow/flow.mk
 include scripts/checks.mk
+-include scripts/scan_flush/scan_flush.mk
+include flow/views.mk
 
 # Run the landing checks
 test: model-test signoff-function place early check-floorplan check-slices own-checks
@@ -31,3 +33,22 @@ own-checks: $(PLACED_ODB)
 	$(MAKE) four-state
 	$(MAKE) vt-share ODB=$(PLACED_ODB)
 	$(MAKE) utilization ODB=$(PLACED_ODB)
+
+# Rebuild the macro to GDS and sign it off
+# Every check runs, and the target fails if any of them failed.
+signoff: $(FINAL_ODB) $(FINAL_GDS)
+	status=0; \
+	$(SIGNOFF) run signoff/sac.toml -j $(NUM_CORES) --out $(BUILD)/signoff/sac || status=1; \
+	$(MAKE) routed-checks || status=1; \
+	exit $$status
+
+# Run the project's own checks on the routed design
+routed-checks: $(FINAL_ODB)
+	status=0; \
+	$(MAKE) check-slices SLICE_ODB=$(FINAL_ODB) || status=1; \
+	$(MAKE) vt-share ODB=$(FINAL_ODB) || status=1; \
+	$(MAKE) utilization ODB=$(FINAL_ODB) || status=1; \
+	$(MAKE) softmax-bound || status=1; \
+	$(MAKE) four-state || status=1; \
+	$(MAKE) scan-flush NETLIST=$(SAC_RESULTS)/6_final.v || status=1; \
+	exit $$status
