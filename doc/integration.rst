@@ -55,13 +55,13 @@ drop with the chip's own positions.
 
 .. table:: Bump positions over the macro (um)
 
-   =====  ======  ======  ======  ======  ======  ======
-   y      19.72   69.72   119.72  169.72  219.72  269.72
-   =====  ======  ======  ======  ======  ======  ======
-   23.44  VDD     VSS     VDD     VSS     VDD     VSS
-   73.44  VSS     VDD     VSS     VDD     VSS     VDD
-   123.44 VDD     VSS     VDD     VSS     VDD     VSS
-   =====  ======  ======  ======  ======  ======  ======
+   ==========  ======  ======  ======  ======  ======  ======
+   y \\ x      19.72   69.72   119.72  169.72  219.72  269.72
+   ==========  ======  ======  ======  ======  ======  ======
+   23.44       VDD     VSS     VDD     VSS     VDD     VSS
+   73.44       VSS     VDD     VSS     VDD     VSS     VDD
+   123.44      VDD     VSS     VDD     VSS     VDD     VSS
+   ==========  ======  ======  ======  ======  ======  ======
 
 The static drop limit of 3% on each rail is measured from these bumps to
 the cells and memories, with each memory taken at 2 mW. The chip's drop

@@ -494,7 +494,7 @@ builder would put them on a separate tree and clocked the memories about
 370 ps after their registers in a trial. After the tree is built, each
 memory gate is joined to the net two buffer levels above the register leaf
 nearest to it. The memory is then clocked before its own read and write
-registers (about 130 ps before them at the slow corner in run ``cts-3``),
+registers (about 130 ps before them at the slow corner in run ``cts-6``),
 which covers most of its 50 ps hold time on the inputs. The read path has a whole cycle from the memory to its read
 register, and the write registers stand beside the memory's pins, so the
 early clock costs no setup margin that is needed.

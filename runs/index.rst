@@ -15,7 +15,18 @@ Records of the runs that decided something are beside this table.
    place-3    bcf3526     detailed place    -0.2        -0.7        no tree   no route  none   not read     placement-first
    cts-1      bcf3526     clock tree        -44.9       -16,028     not read  no route  none   not read     cts-trial
    place-4    469550e     detailed place    -0.1        -0.2        no tree   no route  none   20,197       placement-ci
+   place-5    5045e3f     detailed place    -0.1        -0.1        no tree   no route  none   20,213       clock-tree
+   cts-2      5045e3f     clock tree        -52.2       -4,554      -412      no route  none   20,467       clock-tree
+   cts-3      5045e3f     clock tree        -52.2       -8,145      -195      no route  none   not read     clock-tree
+   cts-4      5045e3f     clock tree        -52.2       not read    not read  no route  none   not read     clock-tree
+   cts-5      5045e3f     clock tree        -52.7       -7,784      -59.6     no route  none   not read     clock-tree
+   cts-6      5045e3f     clock tree        -0.3        -0.3        +9.9      no route  none   not read     clock-tree
+   grt-1      5045e3f     global route      -0.65       -1.8        +10.0     0         none   20,622       clock-tree
    =========  ==========  ================  ==========  ==========  ========  ========  =====  ===========  =================================
 
-Area is the flow's design area (standard cells and macros). Run ``cts-1``
-was stopped in repair. No run has reached routing.
+Area is the flow's design area (standard cells and macros). Runs
+``cts-1`` and ``cts-5`` were stopped in repair, and runs ``cts-2`` to
+``cts-4`` were trials of the tree alone on a copy of run ``place-4``, with
+slack read before repair. The RTL commit is the last commit that changed
+the RTL; the flow scripts of each run are those of the commits named in its
+record.
