@@ -13,7 +13,7 @@ all: test
 include model/model.mk
 include flow/flow.mk
 include scripts/checks.mk
--include scripts/scan_flush/scan_flush.mk
+include scripts/scan_flush/scan_flush.mk
 include flow/views.mk
 
 # Run the landing checks
@@ -21,7 +21,7 @@ test: model-test signoff-function place early check-floorplan check-slices own-c
 
 # Run the function group of the sign-off command
 signoff-function:
-	$(SIGNOFF) run signoff/sac.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(BUILD)/signoff/function
+	$(SIGNOFF) run signoff/sac.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out $(BUILD)/signoff/function
 
 # Hold the placed database's constraints and taps
 early: $(PLACED_ODB)
@@ -33,6 +33,7 @@ own-checks: $(PLACED_ODB)
 	$(MAKE) four-state
 	$(MAKE) vt-share ODB=$(PLACED_ODB)
 	$(MAKE) utilization ODB=$(PLACED_ODB)
+	$(MAKE) scan-flush-odb ODB=$(PLACED_ODB)
 
 # Rebuild the macro to GDS and sign it off
 # Every check runs, and the target fails if any of them failed.
