@@ -131,6 +131,14 @@ SLICE_ODB ?= $(PLACED_ODB)
 check-slices: $(SLICE_ODB)
 	SLICE_ODB=$(SLICE_ODB) openroad -no_init -no_splash -exit scripts/check_slices.tcl
 
+# Layout picture of any database
+# make image ODB=<database> IMAGE=<png>
+.PHONY: image
+image:
+	@test -n "$(ODB)" -a -n "$(IMAGE)" || { echo "image needs ODB=<database> IMAGE=<png>"; exit 1; }
+	@mkdir -p $(dir $(IMAGE))
+	SAC_IMAGE_ODB=$(abspath $(ODB)) SAC_IMAGE=$(abspath $(IMAGE)) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/save_image.tcl
+
 # Slice picture
 slices-image: $(SAC_BUILD)/slices.png
 $(SAC_BUILD)/slices.png: $(PLACED_ODB) flow/slices_image.tcl flow/slice_bands.tcl
