@@ -22,6 +22,10 @@ Records of the runs that decided something are beside this table.
    cts-5      5045e3f     clock tree        -52.7       -7,784      -59.6     no route  none   not read     clock-tree
    cts-6      5045e3f     clock tree        -0.3        -0.3        +9.9      no route  none   not read     clock-tree
    grt-1      5045e3f     global route      -0.65       -1.8        +10.0     0         none   20,622       clock-tree
+   place-6    5045e3f     detailed place    -0.04       not read    no tree   no route  none   20,212       first-full-pass
+   cts-7      5045e3f     clock tree        -0.42       -0.44       +9.95     no route  none   not read     first-full-pass
+   grt-2      5045e3f     global route      -0.05       -0.08       not read  0         none   not read     first-full-pass
+   route-1    5045e3f     detailed route    -5.76       -9.22       not read  0         2 M4   not read     first-full-pass
    =========  ==========  ================  ==========  ==========  ========  ========  =====  ===========  =================================
 
 Area is the flow's design area (standard cells and macros). Runs
