@@ -9,6 +9,7 @@ SAC_STAMPS = $(SAC_BUILD)/stamps
 PLACED_ODB = $(SAC_RESULTS)/3_place.odb
 CTS_ODB = $(SAC_RESULTS)/4_cts.odb
 GRT_ODB = $(SAC_RESULTS)/5_1_grt.odb
+DETAIL_ODB = $(SAC_RESULTS)/5_3_fillcell.odb
 ROUTED_ODB = $(SAC_RESULTS)/5_route.odb
 FINAL_ODB = $(SAC_RESULTS)/6_final.odb
 FINAL_GDS = $(SAC_RESULTS)/6_final.gds
@@ -51,13 +52,14 @@ define sac_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-.PHONY: synth floorplan place cts grt route final check-floorplan place-image check-slices slices-image
+.PHONY: synth floorplan place cts grt detail route final check-floorplan place-image check-slices slices-image
 
 synth: $(SAC_RESULTS)/1_synth.odb
 floorplan: $(SAC_RESULTS)/2_floorplan.odb
 place: $(PLACED_ODB)
 cts: $(CTS_ODB)
 grt: $(GRT_ODB)
+detail: $(DETAIL_ODB)
 route: $(ROUTED_ODB)
 final: $(FINAL_ODB) $(FINAL_GDS)
 
@@ -75,6 +77,9 @@ $(SAC_STAMPS)/cts.sha256: sac-force
 
 $(SAC_STAMPS)/route.sha256: sac-force
 	$(call sac_stamp,$(SAC_ROUTE_INPUTS),$(ORFS_LAYOUT))
+
+$(SAC_STAMPS)/eco.sha256: sac-force
+	$(call sac_stamp,flow/eco.tcl,$(ORFS_LAYOUT))
 
 sac-force:
 
@@ -105,8 +110,17 @@ $(GRT_ODB): $(SAC_STAMPS)/route.sha256 $(CTS_ODB)
 	$(ORFS_LAYOUT) do-5_1_grt
 
 # Detailed route and fill cells
-$(ROUTED_ODB): $(GRT_ODB)
-	$(ORFS_LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(DETAIL_ODB): $(GRT_ODB)
+	$(ORFS_LAYOUT) do-5_2_route do-5_3_fillcell
+
+# Change on the routed database
+# flow/eco.tcl repairs the setup and hold misses and the routing violations
+# that detailed routing left, and writes the database unchanged when there
+# are none. Its result is the routed database that the last stage reads.
+$(ROUTED_ODB): $(DETAIL_ODB) $(SAC_STAMPS)/eco.sha256
+	$(ORFS_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(SAC_RESULTS)/5_4_eco.odb $@
+	$(ORFS_LAYOUT) do-5_route.sdc
 
 # Metal fill, final report and GDS
 $(FINAL_ODB): $(ROUTED_ODB)

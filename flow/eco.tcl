@@ -1,0 +1,176 @@
+# Engineering change on the routed database
+#
+# Reads the routed database (5_route.odb), extracts it with the platform's
+# extraction rules at both corners and repairs what detailed routing left:
+# - setup and hold misses: repair_timing at both corners, then only the new
+#   and resized cells are legalised;
+# - routing violations: the nets named in the detailed router's report lose
+#   their wires and are routed again.
+# The touched nets are routed incrementally, fill cells go back in, and the
+# result is written as 5_4_eco.odb. With nothing to repair, the database is
+# written unchanged. Every figure before and after goes to the log.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set_thread_count $::env(NUM_CORES)
+
+set block [ord::get_db_block]
+set eco_margin_setup [expr {[info exists ::env(SAC_ECO_SETUP_MARGIN)] ? $::env(SAC_ECO_SETUP_MARGIN) : 3}]
+set eco_margin_hold [expr {[info exists ::env(SAC_ECO_HOLD_MARGIN)] ? $::env(SAC_ECO_HOLD_MARGIN) : 5}]
+
+# Constraints with the built tree
+# The port budgets are measured from the registers' mean clock arrival once
+# the tree exists, as after the clock tree stage.
+set ::clock_tree_built 1
+read_sdc $::env(SAC_SDC)
+set_propagated_clock [all_clocks]
+
+# Extraction at both corners
+proc sac_eco_extract {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/$name.spef
+  write_spef $spef
+  foreach corner [sta::corners] {
+    read_spef -corner [$corner name] $spef
+  }
+}
+
+proc sac_eco_report {label} {
+  foreach corner [sta::corners] {
+    set name [$corner name]
+    set setup [sta::worst_slack_corner $corner max]
+    set hold [sta::worst_slack_corner $corner min]
+    puts [format "ECO %s: corner %s setup WNS %.2f ps, hold WNS %.2f ps" $label $name \
+      [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]]
+  }
+  report_tns
+}
+
+sac_eco_extract 5_4_eco_before
+sac_eco_report before
+
+# Routing violations of detailed routing
+# Each violation's sources name the nets in it; supply nets and blockages are
+# left alone.
+set drc_nets {}
+set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+if {![file exists $drc_report]} {
+  utl::error FLW 941 "the detailed router's report $drc_report is missing"
+}
+set stream [open $drc_report]
+set violations 0
+while {[gets $stream line] >= 0} {
+  if {[regexp {^\s*violation type:} $line]} {
+    incr violations
+  }
+  if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+    foreach source $sources {
+      regsub {^net:} $source {} source
+      set net [$block findNet $source]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        if {[lsearch -exact $drc_nets $source] < 0} {
+          lappend drc_nets $source
+        }
+      }
+    }
+  }
+}
+close $stream
+puts "ECO: $violations routing violations in 5_route_drc.rpt, on [llength $drc_nets] signal nets: $drc_nets"
+
+set setup_miss 0
+set hold_miss 0
+foreach corner [sta::corners] {
+  if {[sta::time_sta_ui [sta::worst_slack_corner $corner max]] < $eco_margin_setup} {
+    set setup_miss 1
+  }
+  if {[sta::time_sta_ui [sta::worst_slack_corner $corner min]] < $eco_margin_hold} {
+    set hold_miss 1
+  }
+}
+puts "ECO: setup below $eco_margin_setup ps: $setup_miss, hold below $eco_margin_hold ps: $hold_miss"
+
+if {!$setup_miss && !$hold_miss && ![llength $drc_nets]} {
+  puts "ECO: nothing to repair, the routed database is written unchanged"
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+  exit
+}
+
+# Record every cell's master and place
+array set before {}
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+if {$hold_miss} {
+  repair_timing -hold -hold_margin $eco_margin_hold -verbose
+}
+if {$setup_miss} {
+  repair_timing -setup -setup_margin $eco_margin_setup -verbose
+}
+
+# Legalise the new and resized cells only
+set changed 0
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists before($name)] || [lindex $before($name) 0] ne [[$inst getMaster] getName]} {
+    incr changed
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Destroy the wires of every net whose pins changed or moved
+array set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && $before($name) eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      set touched([$net getName]) $net
+    }
+  }
+}
+foreach name $drc_nets {
+  set touched($name) [$block findNet $name]
+}
+puts "ECO: $changed new or resized cells, [array size touched] nets to route again"
+foreach name [array names touched] {
+  set wire [$touched($name) getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+
+# Route, check antennas, fill
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1]
+if {[info exists ::env(OR_SEED)]} {
+  lappend route_args -or_seed $::env(OR_SEED)
+}
+detailed_route {*}$route_args
+if {[check_antennas] > 0} {
+  repair_antennas
+  detailed_route {*}$route_args
+  check_antennas
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+sac_eco_extract 5_4_eco_after
+sac_eco_report after
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
