@@ -1,7 +1,8 @@
 # Engineering change on the routed database
 #
-# Reads the routed database (5_route.odb), extracts it with the platform's
-# extraction rules at both corners and repairs what detailed routing left:
+# Reads the routed database with its fill cells (5_3_fillcell.odb),
+# extracts it with the platform's extraction rules at both corners and
+# repairs what detailed routing left:
 # - setup and hold misses: repair_timing at both corners, then only the new
 #   and resized cells are legalised;
 # - routing violations: the nets named in the detailed router's report lose
@@ -11,7 +12,10 @@
 # written unchanged. Every figure before and after goes to the log.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+if {![info exists ::env(SAC_ECO_INPUT)]} {
+  set ::env(SAC_ECO_INPUT) 5_3_fillcell.odb
+}
+load_design $::env(SAC_ECO_INPUT) 5_1_grt.sdc
 set_thread_count $::env(NUM_CORES)
 
 set block [ord::get_db_block]
@@ -26,23 +30,20 @@ read_sdc $::env(SAC_SDC)
 set_propagated_clock [all_clocks]
 
 # Extraction at both corners
+define_process_corner -ext_model_index 0 X
 proc sac_eco_extract {name} {
-  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef $::env(RESULTS_DIR)/$name.spef
   write_spef $spef
-  foreach corner [sta::corners] {
-    read_spef -corner [$corner name] $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
   }
 }
 
 proc sac_eco_report {label} {
-  foreach corner [sta::corners] {
-    set name [$corner name]
-    set setup [sta::worst_slack_corner $corner max]
-    set hold [sta::worst_slack_corner $corner min]
-    puts [format "ECO %s: corner %s setup WNS %.2f ps, hold WNS %.2f ps" $label $name \
-      [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]]
+  foreach corner $::env(CORNERS) {
+    puts [format "ECO %s: corner %s setup WNS %.2f ps, hold WNS %.2f ps" $label $corner \
+      [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
   }
   report_tns
 }
@@ -81,11 +82,11 @@ puts "ECO: $violations routing violations in 5_route_drc.rpt, on [llength $drc_n
 
 set setup_miss 0
 set hold_miss 0
-foreach corner [sta::corners] {
-  if {[sta::time_sta_ui [sta::worst_slack_corner $corner max]] < $eco_margin_setup} {
+foreach corner $::env(CORNERS) {
+  if {[sta::worst_slack -corner $corner -max] < $eco_margin_setup} {
     set setup_miss 1
   }
-  if {[sta::time_sta_ui [sta::worst_slack_corner $corner min]] < $eco_margin_hold} {
+  if {[sta::worst_slack -corner $corner -min] < $eco_margin_hold} {
     set hold_miss 1
   }
 }
