@@ -542,11 +542,16 @@ synthesis and the final outline is set from the first routed run.
 
 Signals use M1 to M7, and M8 and M9 carry only the supply. The M1 and M2
 rails run east to west, as M8 does, so an M8 strap would reach only the
-rails beneath it. The rails are therefore joined by stacked vias, four cuts
-wide, to vertical M9 straps that alternate between the nets every 2.7 um,
-and M8 straps run over the memories to join their M4 supply pins to M9.
-Static IR drop stays within 3% on each rail with each memory taken at 2 mW. SLVT cells are at most 32% of all
-cells.
+rails beneath it. The rails are therefore joined by stacked vias to
+vertical M9 straps that alternate between the nets every 2.7 um, and M8
+straps run over the memories to join their M4 supply pins to M9. Every cut
+of a stack stands 0.114 um from the next, above the deck's V6 and V7 spacing
+of 45 nm and V8 spacing of 57 nm. The via generator gives one pitch to every
+layer of a stack, so each stack is two cuts wide: four cuts at that pitch
+make 0.36 um pads on M3 to M7 under every strap, which block ten M3 tracks
+each and quadrupled the detailed routing time. Static IR drop stays within
+3% on each rail with each memory taken at 2 mW. SLVT cells are at most 32%
+of all cells.
 
 A placement script puts three kinds of register in bit-ordered slices: the
 memory read and write registers in bands along their macro's data pins, the
@@ -563,3 +568,22 @@ stitched by location after global placement. ASAP7 has no scan twin of
 ``DFFHQx4``, so synthesis keeps to ``DFFHQN`` cells and the flow swaps them
 for ``SDFH`` cells after the floorplan. The chains invert, because ``SDFHx1``
 has only ``QN``. No chain ends on a synchronizer's first stage.
+
+Timing sign-off
+---------------
+
+The macro is flat: one netlist, one layout and no hardened partition. The
+flat timing of the whole macro is therefore the sign-off timing itself, in
+each mode (``func``, ``shift``) and at each corner (SS and FF) with the
+extracted parasitics. Chip integration reads the macro through its
+hand-off views (GDS, LEF, a Liberty model for each corner written in a
+session of its own, netlist, SPEF and the two modes' constraints), built by
+``make views`` from the final database.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``5045e3f`` (the last commit that changed
+``rtl/``). The first full pass to GDS and the sign-off runs on it called for
+no RTL change. A later RTL change needs a reason from a report, a review or
+a failing test, named in its commit message.
