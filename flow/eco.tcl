@@ -3,13 +3,21 @@
 # Reads the routed database with its fill cells (5_3_fillcell.odb),
 # extracts it with the platform's extraction rules at both corners and
 # repairs what detailed routing left:
-# - setup and hold misses: repair_timing at both corners, then only the new
-#   and resized cells are legalised;
-# - routing violations: the nets named in the detailed router's report lose
-#   their wires and are routed again.
-# The touched nets are routed incrementally, fill cells go back in, and the
-# result is written as 5_4_eco.odb. With nothing to repair, the database is
-# written unchanged. Every figure before and after goes to the log.
+# - setup and hold misses (slack below SAC_ECO_SETUP_MARGIN and
+#   SAC_ECO_HOLD_MARGIN, in ps, 0 by default): repair_timing at both
+#   corners, then only the new and resized cells are legalised;
+# - with SAC_ECO_DRC=1, the nets named in the detailed router's report.
+# Then every signal net is routed again from the updated guides, fill cells
+# go back in, and the result is written as 5_4_eco.odb. With nothing to
+# repair, the database is written unchanged. Every figure before and after
+# goes to the log.
+#
+# Incremental detailed routing did not serve: in run route-2, with eight hold
+# buffers added and the wires of their 16 nets destroyed, detailed_route
+# assigned tracks to every net again over the old wires and counted 2.2
+# million violations at 60% of its first iteration, at 46 GB, and was
+# stopped. Routing every signal net again from the guides takes as long as
+# the first detailed route (about an hour at 8 threads).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 if {![info exists ::env(SAC_ECO_INPUT)]} {
@@ -19,8 +27,8 @@ load_design $::env(SAC_ECO_INPUT) 5_1_grt.sdc
 set_thread_count $::env(NUM_CORES)
 
 set block [ord::get_db_block]
-set eco_margin_setup [expr {[info exists ::env(SAC_ECO_SETUP_MARGIN)] ? $::env(SAC_ECO_SETUP_MARGIN) : 3}]
-set eco_margin_hold [expr {[info exists ::env(SAC_ECO_HOLD_MARGIN)] ? $::env(SAC_ECO_HOLD_MARGIN) : 5}]
+set eco_margin_setup [expr {[info exists ::env(SAC_ECO_SETUP_MARGIN)] ? $::env(SAC_ECO_SETUP_MARGIN) : 0}]
+set eco_margin_hold [expr {[info exists ::env(SAC_ECO_HOLD_MARGIN)] ? $::env(SAC_ECO_HOLD_MARGIN) : 0}]
 
 # Constraints with the built tree
 # The port budgets are measured from the registers' mean clock arrival once
@@ -66,8 +74,12 @@ while {[gets $stream line] >= 0} {
     incr violations
   }
   if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
-    foreach source $sources {
-      regsub {^net:} $source {} source
+    # Split on blanks: as a Tcl list, the escaped bus names would lose
+    # their backslashes and no longer match the database's names.
+    foreach source [regexp -all -inline {\S+} $sources] {
+      if {![regsub {^net:} $source {} source]} {
+        continue
+      }
       set net [$block findNet $source]
       if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
         if {[lsearch -exact $drc_nets $source] < 0} {
@@ -79,6 +91,10 @@ while {[gets $stream line] >= 0} {
 }
 close $stream
 puts "ECO: $violations routing violations in 5_route_drc.rpt, on [llength $drc_nets] signal nets: $drc_nets"
+if {![info exists ::env(SAC_ECO_DRC)] || $::env(SAC_ECO_DRC) ne "1"} {
+  puts "ECO: their nets are not routed again (SAC_ECO_DRC is not 1)"
+  set drc_nets {}
+}
 
 set setup_miss 0
 set hold_miss 0
@@ -131,7 +147,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Destroy the wires of every net whose pins changed or moved
+# Count the nets whose pins changed or moved
 array set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -148,14 +164,22 @@ foreach inst [$block getInsts] {
 foreach name $drc_nets {
   set touched($name) [$block findNet $name]
 }
-puts "ECO: $changed new or resized cells, [array size touched] nets to route again"
-foreach name [array names touched] {
-  set wire [$touched($name) getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+puts "ECO: $changed new or resized cells, [array size touched] nets changed or moved"
+global_route -end_incremental
+
+# Destroy every signal wire and route anew from the guides
+set destroyed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
   }
 }
-global_route -end_incremental
+puts "ECO: wires of $destroyed signal nets destroyed"
+
 
 # Route, check antennas, fill
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1]
