@@ -38,6 +38,13 @@ read_sdc $::env(SAC_SDC)
 set_propagated_clock [all_clocks]
 
 # Extraction at both corners
+# extract_parasitics drops the router's patch wires from the database, so no
+# database is written after an extraction: run route-2's database, written
+# after one, lost them, and the sign-off run found 11,579 corner-spacing
+# violations, 30,491 missing V1 enclosures in 87 of 435 windows and 13 wires
+# missing from the GDS. With nothing to repair, the input is copied; after
+# an edit, every signal net is routed again and the database is written
+# before the second extraction.
 define_process_corner -ext_model_index 0 X
 proc sac_eco_extract {name} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -109,8 +116,8 @@ foreach corner $::env(CORNERS) {
 puts "ECO: setup below $eco_margin_setup ps: $setup_miss, hold below $eco_margin_hold ps: $hold_miss"
 
 if {!$setup_miss && !$hold_miss && ![llength $drc_nets]} {
-  puts "ECO: nothing to repair, the routed database is written unchanged"
-  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+  puts "ECO: nothing to repair, the routed database is copied unchanged"
+  file copy -force $::env(RESULTS_DIR)/$::env(SAC_ECO_INPUT) $::env(RESULTS_DIR)/5_4_eco.odb
   exit
 }
 
@@ -196,6 +203,6 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 sac_eco_extract 5_4_eco_after
 sac_eco_report after
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
