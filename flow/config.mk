@@ -51,6 +51,12 @@ export POST_PDN_TCL = $(SAC_ROOT)/flow/check_grid.tcl
 # before global placement.
 export PRE_GLOBAL_PLACE_TCL = $(SAC_ROOT)/flow/global_place.tcl
 export PLACE_DENSITY = 0.62
+
+# Design repair
+# Repair slews to 10% under the limit: the extracted slews of run route-2 came
+# out above the estimates, and two clock-gate enables read 0.327 ns against
+# the 0.32 ns limit at SS.
+export SLEW_MARGIN = 10
 export POST_DETAIL_PLACE_TCL = $(SAC_ROOT)/flow/post_place.tcl
 
 # Later stages

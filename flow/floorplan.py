@@ -22,6 +22,12 @@ HALO_UM = 1.080
 MIN_ROW_UM = 14.0
 BAND_UM = 15.120
 PIN_EDGE_UM = 4.0
+# The memories' lowest data pin lies 48 nm above the macro's edge, and the
+# macro beneath carries M4 obstruction up to its own edge, so two memories
+# stacked edge to edge break the M4 spacing rule at that pin (run route-2:
+# two M4 spacing violations at the read-data pin 0 of u_wmem and u_bank1).
+# Stacked memories keep two rows apart.
+STACK_GAP_UM = 0.540
 
 MACROS = {
     "u_wmem": "fakeram7_64x256",
@@ -170,9 +176,9 @@ def size_core(cell_area, masters):
     area = (cell_area + macro_area) / UTILIZATION
     height = math.sqrt(area / ASPECT)
     wmem, dmem, ibuf, bank = (masters[MACROS[name]] for name in ("u_wmem", "u_dmem", "u_ibuf", "u_bank0"))
-    west = max(wmem.height + dmem.height + MIN_ROW_UM + HALO_UM,
+    west = max(wmem.height + STACK_GAP_UM + dmem.height + MIN_ROW_UM + HALO_UM,
                BAND_UM + ibuf.height + MIN_ROW_UM + 2 * HALO_UM + wmem.height)
-    east = 2 * bank.height + BAND_UM
+    east = 2 * bank.height + STACK_GAP_UM + BAND_UM
     needed = max(west, east)
     if height < needed:
         print(f"floorplan.py: core height raised from {height:.1f} to {needed:.1f} um for the macro columns")
@@ -194,11 +200,11 @@ def place_macros(core, masters):
     wmem = masters[MACROS["u_wmem"]]
     put("u_wmem", core.x, core.top - wmem.height, "east")
     dmem = masters[MACROS["u_dmem"]]
-    put("u_dmem", boxes["u_wmem"].right - dmem.width, boxes["u_wmem"].y - dmem.height, "east")
+    put("u_dmem", boxes["u_wmem"].right - dmem.width, boxes["u_wmem"].y - STACK_GAP_UM - dmem.height, "east")
     put("u_ibuf", core.x, core.y + BAND_UM, "east")
     bank = masters[MACROS["u_bank1"]]
     put("u_bank1", core.right - bank.width, core.top - bank.height, "west")
-    put("u_bank0", core.right - bank.width, boxes["u_bank1"].y - bank.height, "west")
+    put("u_bank0", core.right - bank.width, boxes["u_bank1"].y - STACK_GAP_UM - bank.height, "west")
     return boxes, orients
 
 
