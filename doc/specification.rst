@@ -584,6 +584,6 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit ``5045e3f`` (the last commit that changed
-``rtl/``). The first full pass to GDS and the sign-off runs on it called for
-no RTL change. A later RTL change needs a reason from a report, a review or
+``rtl/``). The two full passes to GDS and the sign-off runs on them have called for
+no RTL change so far. A later RTL change needs a reason from a report, a review or
 a failing test, named in its commit message.

@@ -26,9 +26,19 @@ Records of the runs that decided something are beside this table.
    cts-7      5045e3f     clock tree        -0.42       -0.44       +9.95     no route  none   not read     first-full-pass
    grt-2      5045e3f     global route      -0.05       -0.08       not read  0         none   not read     first-full-pass
    route-1    5045e3f     detailed route    -5.76       -9.22       not read  0         2 M4   not read     first-full-pass
+   place-7    5045e3f     detailed place    -0.11       -0.11       no tree   no route  none   20,213       second-full-pass
+   cts-8      5045e3f     clock tree        -0.31       -0.31       +9.91     no route  none   20,474       second-full-pass
+   grt-3      5045e3f     global route      -0.16       -0.2        not read  0         none   20,622       second-full-pass
+   route-2    5045e3f     detailed route    not read    not read    not read  0         2 M4   not read     second-full-pass
+   eco-1      5045e3f     change, stopped   not read    not read    +0.63     0         none   not read     second-full-pass
+   eco-2      5045e3f     change            +9.52       0           +0.63     0         lost   not read     second-full-pass
+   eco-3      5045e3f     change            +9.52       0           +0.63     0         2 M4   20,511       second-full-pass
    =========  ==========  ================  ==========  ==========  ========  ========  =====  ===========  =================================
 
-Area is the flow's design area (standard cells and macros). Runs
+Area is the flow's design area (standard cells and macros); for ``eco-3``
+it is the sign-off run's cell and macro area. The ECO rows give the change
+stage's slack after extraction; ``eco-2`` wrote a database without the
+router's patch wires ("lost"). Runs
 ``cts-1`` and ``cts-5`` were stopped in repair, and runs ``cts-2`` to
 ``cts-4`` were trials of the tree alone on a copy of run ``place-4``, with
 slack read before repair. The RTL commit is the last commit that changed
