@@ -61,3 +61,9 @@ max = 560
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# Outline at RTL freeze: 54% utilization of the routed area of run signoff-4
+# (20,622 um2 of cells, taps and memories), a 2:1 die with a 2.16 um core margin.
+[[goal]]
+figure = "die_area_um2"
+max = 40000
