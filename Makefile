@@ -48,7 +48,7 @@ routed-checks: $(FINAL_ODB)
 	status=0; \
 	$(MAKE) check-slices SLICE_ODB=$(FINAL_ODB) || status=1; \
 	$(MAKE) vt-share ODB=$(FINAL_ODB) || status=1; \
-	$(MAKE) utilization ODB=$(FINAL_ODB) || status=1; \
+	$(MAKE) utilization ODB=$(FINAL_ODB) UTIL_MIN_PCT=53.5 UTIL_MAX_PCT=54.5 || status=1; \
 	$(MAKE) softmax-bound || status=1; \
 	$(MAKE) four-state || status=1; \
 	$(MAKE) scan-flush NETLIST=$(SAC_RESULTS)/6_final.v || status=1; \

@@ -44,7 +44,7 @@ export MACRO_PLACEMENT_TCL = $(SAC_BUILD)/floorplan/macros.tcl
 export POST_MACRO_PLACE_TCL = $(SAC_ROOT)/flow/check_macros.tcl
 export TAPCELL_TCL = $(SAC_ROOT)/flow/tapcell.tcl
 export PDN_TCL = $(SAC_ROOT)/flow/pdn.tcl
-export POST_PDN_TCL = $(SAC_ROOT)/flow/check_grid.tcl
+export POST_PDN_TCL = $(SAC_ROOT)/flow/power_mesh.tcl
 
 # Placement
 # The sliced registers are placed and fixed, and the scan chains stitched,

@@ -10,12 +10,16 @@ from pathlib import Path
 
 ROW_UM = 0.270
 SITE_UM = 0.054
-GRID_UM = 2.160
 M5_PITCH_UM = 0.048
 M5_OFFSET_UM = 0.012
 PIN_SIZE_UM = (0.024, 0.096)
 
-UTILIZATION = 0.48
+# The outline puts the routed area (cells, taps and memories) at the
+# specification's 54% on a 2:1 die. The routed standard cell and tap area is
+# the synthesized cell area times ROUTED_GROWTH, which scan flops, buffers,
+# the clock tree and hold repair add.
+UTILIZATION = 0.54
+ROUTED_GROWTH = 1.078
 ASPECT = 2.0
 MARGIN_UM = 2.160
 HALO_UM = 1.080
@@ -99,10 +103,13 @@ def read_cell_area(stat_path, macro_names):
     """Standard cell area and macro counts from Yosys's stat report of the top module.
 
     The report's last cell table holds every leaf cell of the design, then
-    a summary of the submodules, which is not counted again.
+    a summary of the submodules, which is not counted again. A flat netlist
+    has one table, under the module's own area line.
     """
     lines = Path(stat_path).read_text().splitlines()
     ends = [index for index, line in enumerate(lines) if "Chip area for top module" in line]
+    if not ends:
+        ends = [index for index, line in enumerate(lines) if "Chip area for module '\\sac'" in line]
     if not ends:
         fail(f"{stat_path} has no top module area")
     start = None
@@ -171,10 +178,12 @@ def orientation(master, facing):
 
 
 def size_core(cell_area, masters):
-    """Core width and height at the trial utilization, tall enough for both macro columns."""
+    """Core width and height that put the routed area at the target utilization on a 2:1 die."""
     macro_area = sum(masters[master].width * masters[master].height for master in MACROS.values())
-    area = (cell_area + macro_area) / UTILIZATION
-    height = math.sqrt(area / ASPECT)
+    area = (ROUTED_GROWTH * cell_area + macro_area) / UTILIZATION
+    # Solve (2 h - 2 m) (h - 2 m) = area for the die height h
+    die_height = (6 * MARGIN_UM + math.sqrt(4 * MARGIN_UM ** 2 + 8 * area)) / 4
+    height = die_height - 2 * MARGIN_UM
     wmem, dmem, ibuf, bank = (masters[MACROS[name]] for name in ("u_wmem", "u_dmem", "u_ibuf", "u_bank0"))
     west = max(wmem.height + STACK_GAP_UM + dmem.height + MIN_ROW_UM + HALO_UM,
                BAND_UM + ibuf.height + MIN_ROW_UM + 2 * HALO_UM + wmem.height)
@@ -183,8 +192,8 @@ def size_core(cell_area, masters):
     if height < needed:
         print(f"floorplan.py: core height raised from {height:.1f} to {needed:.1f} um for the macro columns")
         height = needed
-    height = snap_up(height, GRID_UM)
-    width = snap_up(ASPECT * height, GRID_UM)
+    height = snap_down(height, ROW_UM)
+    width = ASPECT * (height + 2 * MARGIN_UM) - 2 * MARGIN_UM
     return width, height, macro_area
 
 
@@ -268,9 +277,9 @@ def main():
     boxes, orients = place_macros(core, masters)
     check_gaps(core, boxes)
     pitch, pins = pin_positions(die, core)
-    utilization = (cell_area + macro_area) / (width * height)
+    utilization = (ROUTED_GROWTH * cell_area + macro_area) / (width * height)
     print(f"floorplan.py: cells {cell_area:.1f} um2, macros {macro_area:.1f} um2")
-    print(f"floorplan.py: core {width:.3f} x {height:.3f} um, {100 * utilization:.1f}% from synthesis")
+    print(f"floorplan.py: core {width:.3f} x {height:.3f} um, {100 * utilization:.1f}% of the expected routed area")
     print(f"floorplan.py: {len(pins)} pins at a {pitch:.3f} um pitch")
 
     out = Path(args.out)

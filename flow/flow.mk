@@ -35,7 +35,7 @@ SAC_RTL = $(sort $(wildcard $(SAC_RTL_DIR)/*.sv))
 SAC_COMMON = flow/config.mk flow/platform.tcl
 SAC_SYNTH_INPUTS = $(SAC_COMMON) $(SAC_RTL) $(wildcard constraints/*.sdc)
 SAC_FLOORPLAN_INPUTS = $(SAC_COMMON) flow/floorplan.py flow/scan_swap.tcl flow/check_macros.tcl \
-	flow/tapcell.tcl flow/pdn.tcl flow/check_grid.tcl
+	flow/tapcell.tcl flow/pdn.tcl flow/power_mesh.tcl flow/check_grid.tcl
 SAC_PLACE_INPUTS = $(SAC_COMMON) flow/post_place.tcl flow/check_grid.tcl flow/global_place.tcl flow/slices.tcl \
 	flow/slice_bands.tcl flow/scan_stitch.tcl
 SAC_CTS_INPUTS = $(SAC_COMMON) flow/clock_tree.mk flow/pre_cts.tcl flow/post_cts.tcl $(wildcard constraints/*.sdc)

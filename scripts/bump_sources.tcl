@@ -3,15 +3,14 @@
 # Write the [power] sources of the sign-off configuration for the bump
 # array of the integration notes. Each bump is a 16 um pad on a 50 um grid
 # centred on the die, VDD where column plus row is even and VSS where it is
-# odd. The grid is fed at every M9 strap of the bump's net under its pad.
+# odd. The array holds as many columns and rows as keep every pad on the
+# die. The grid is fed at every M9 strap of the bump's net under its pad.
 read_db $::env(BUMP_ODB)
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set pitch 50.0
 set pad 16.0
-set columns 6
-set rows 3
 
 # Find the M9 straps of each net
 foreach name {VDD VSS} {
@@ -32,6 +31,9 @@ foreach name {VDD VSS} {
 # Place the bumps and collect the feed points under each pad
 set width [expr {[$die dx] / double($units)}]
 set height [expr {[$die dy] / double($units)}]
+set columns [expr {int(floor(($width - $pad) / $pitch)) + 1}]
+set rows [expr {int(floor(($height - $pad) / $pitch)) + 1}]
+puts [format "bump array: %d columns, %d rows on a %.2f by %.2f um die" $columns $rows $width $height]
 set x0 [expr {($width - ($columns - 1) * $pitch) / 2}]
 set y0 [expr {($height - ($rows - 1) * $pitch) / 2}]
 foreach name {VDD VSS} {
