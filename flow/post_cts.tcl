@@ -1,10 +1,14 @@
 # After the clock tree
 
 # Join each memory clock gate to the register tree
-# Each gate is joined to the net two buffer levels above the register leaf
+# Each gate is joined to the net three buffer levels above the register leaf
 # nearest to it, so the memory is clocked before its read and write
 # registers. That covers most of the memories' 50 ps hold time on their
 # inputs and costs nothing on paths that have a whole cycle beside the pins.
+# Two levels above the leaf, the memories were clocked only 5 to 17 ps before
+# their registers at FF, and 1,163 of the 1,829 hold buffers of run cts-8
+# went on memory inputs.
+set levels_above_leaf 3
 set block [ord::get_db_block]
 set leaves {}
 foreach inst [$block getInsts] {
@@ -28,16 +32,58 @@ foreach entry $::sac_memory_gates {
       set best $distance
     }
   }
-  set tap [[$nearest findITerm A] getNet]
-  foreach iterm [$tap getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set parent [$iterm getInst]
+  set parent $nearest
+  for {set level 1} {$level < $levels_above_leaf} {incr level} {
+    set tap [[$parent findITerm A] getNet]
+    set driver ""
+    foreach iterm [$tap getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
     }
+    if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
+      break
+    }
+    set parent $driver
   }
   set tap [[$parent findITerm A] getNet]
   [$gate findITerm CLK] connect $tap
-  puts [format "Clock tree: %s on %s, above the leaf %s %.1f um away" [$gate getName] [$tap getName] \
-    [$nearest getName] [expr {$best / double([$block getDbUnitsPerMicron])}]]
+  puts [format "Clock tree: %s on %s, %d levels above the leaf %s %.1f um away" [$gate getName] [$tap getName] \
+    $level [$nearest getName] [expr {$best / double([$block getDbUnitsPerMicron])}]]
+}
+
+# Size up the drivers of distant clock-gate enables
+# The tree builder moves the clock gates, and no design repair follows. In
+# run route-2 the lane gates 0 and 1 ended 80 to 95 um from the INVx1 that
+# drives their shared enable, which read 0.327 ns of slew at SS against the
+# 0.32 ns limit. An INVx3 brought it to 0.127 ns.
+set enable_reach [expr {40 * [$block getDbUnitsPerMicron]}]
+set db [ord::get_db]
+foreach inst [$block getInsts] {
+  if {![string match ICGx* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm ENA] getNet]
+  set box [$net getTermBBox]
+  if {[$box dx] + [$box dy] < $enable_reach} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set driver_inst [$driver getInst]
+  set master [[$driver_inst getMaster] getName]
+  if {![regexp {^(INV|BUF)x[0-9p]+_ASAP7_75t_[A-Z]+$} $master -> function]} {
+    continue
+  }
+  set stronger [$db findMaster ${function}x3_ASAP7_75t_L]
+  if {$function eq "BUF"} {
+    set stronger [$db findMaster BUFx4_ASAP7_75t_L]
+  }
+  $driver_inst swapMaster $stronger
+  puts [format "Clock gate enable: %s drives %s over %.1f um, %s now %s" [$driver_inst getName] [$net getName] \
+    [expr {([$box dx] + [$box dy]) / double([$block getDbUnitsPerMicron])}] $master [$stronger getName]]
 }
 
 # Read the SDC again
