@@ -15,6 +15,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include scripts/scan_flush/scan_flush.mk
 include flow/views.mk
+include scripts/views_check/views_check.mk
 
 # Run the landing checks
 test: model-test signoff-function place early check-floorplan check-slices own-checks

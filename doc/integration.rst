@@ -3,9 +3,14 @@ Integration notes for the self-attention classifier macro
 
 ``sac`` is delivered as a flat hard macro. You place it, feed its supply
 from the bump array above it, route to the pins on its south edge and time
-it from its Liberty views or flat from its netlist and parasitics. This
-document gives what you need for that. The ports and their protocols are in
-the interface specification, and the figures of each build are in the
+it from its Liberty views or flat from its netlist and parasitics. The ports
+and their protocols are in the interface specification, and this document
+gives what you need beyond them.
+
+The figures below come from the layout of run ``route-2`` and from the
+whole sign-off run ``signoff-4`` on it, and each names its run. The outline
+will change in the next routed run. Every figure that follows from it is in
+the table Outline of run route-2, and the other figures of a run are in the
 README with the run that made them.
 
 Views
@@ -22,71 +27,278 @@ Views
    ``sac.gds``          layout, streamed with the platform's layer map
    ``sac.lef``          abstract: outline, pins on M5, supply pins on M9, obstructions
    ``sac_slow.lib``     timing model at SS, 0.63 V, 100 C
-   ``sac_fast.lib``     timing model at FF
+   ``sac_fast.lib``     timing model at FF, 0.77 V, 0 C
    ``sac.v``            netlist without physical-only cells
-   ``sac.spef``         extracted parasitics
+   ``sac.spef``         extracted parasitics, one set for both corners
    ``sac_func.sdc``     constraints of the functional mode
    ``sac_shift.sdc``    constraints of the scan shift mode
    ===================  =============================================================
 
-Placement and pins
-------------------
+``make views-check`` reads them back as you would: the LEF in OpenROAD, the
+GDS in KLayout and each Liberty model in OpenSTA as a black box, whose port
+slacks it compares with the flat sign-off timing. On the views of run
+``route-2`` it fails on the outline, the obstructions and the input timing
+of the models. Each is described below where it matters, and the record is
+Read-back of the hand-off views of run route-2.
 
-The die is 289.44 by 146.88 um, and the core is inset by 2.16 um on every
-side. All 219 signal pins are on M5 on the south edge, in the order and at
-the positions of the interface specification, section Ports. Keep other
-routing on M1 to M7 out of the macro. M8 and M9 above it carry its supply.
+Outline and pins
+----------------
+
+The die is a rectangle with its long side south, and the core is inset by
+2.16 um on every side. All 219 signal pins are 0.024 by 0.096 um on M5 at
+the south edge, one pitch apart, in the order of the interface
+specification, section Ports. That table is the pin table: position 0 is
+the westmost pin and a bus is placed from bit 0 upwards. The pin at
+position ``p`` is centred at the first pin's x plus ``p`` pitches.
+
+Signals use M1 to M7 inside the macro, and M8 and M9 carry only its supply.
+Keep your routing on M1 to M7 out of the whole outline. In run ``route-2``
+the LEF obstruction covers only the extent of the macro's shapes, so a rim
+of the outline is open in the abstract although it must not be used.
+
+.. table:: Outline of run route-2
+
+   ================================  ========================================
+   Figure                            Value
+   ================================  ========================================
+   Die, width by height              289.44 by 146.88 um (42,512.9 um2)
+   Core                              (2.16, 2.16) to (287.28, 144.72) um
+   Signal pin centres                x = 8.652 + 1.248 ``p`` um, y = 0.048 um
+   Supply straps on M9               53 of each net, y from 2.12 to 144.76 um
+   First ``VSS`` and ``VDD`` straps  centred at x = 3.16 and 5.86 um
+   LEF obstruction, M1 to M9         (2.16, 0) to (287.28, 144.779) um
+   South-west bump                   (19.72, 23.44) um
+   ================================  ========================================
+
+The die of run ``route-2`` is 4.32 um short of 2:1, and its area is over
+the 40,000 um2 of the specification's limits. Both are to change with the
+next outline.
 
 Power
 -----
 
 The macro has one supply, ``VDD`` at 0.7 V nominal, and ground ``VSS``.
 Both are brought out as vertical M9 straps, 0.8 um wide on a 5.4 um pitch
-for each net, with the two nets 2.7 um apart. The first ``VSS`` strap is
-centred at x = 3.16 um and the first ``VDD`` strap at x = 5.86 um. The M1
-and M2 rails reach the M9 straps through stacked vias, and M8 straps over
-the memories join their supply pins to M9.
+for each net, with the two nets 2.7 um apart. The M1 and M2 rails reach the
+M9 straps through stacked vias, and M8 straps over the memories join their
+supply pins to M9. The LEF gives the M9 straps as the ``VDD`` and ``VSS``
+pins. The Liberty views list ``VDD`` and ``VSS`` as plain input pins
+without timing rather than as supply pins, so a netlist for timing may leave
+them open.
 
-The macro is designed for a bump array of 16 um pads on a 50 um pitch that
-lies over it as in the table (origin at the die's lower left corner). A
-pad feeds every strap of its net that lies under it. You must place the
-macro so that the chip's array falls on these positions, or recompute the
-drop with the chip's own positions.
+The macro is designed for a bump array of 16 um pads on a 50 um pitch, six
+columns by three rows, centred on the die. The bump in column ``c`` and row
+``r`` lies ``50 c`` um east and ``50 r`` um north of the south-west bump in
+the outline table. Each pad feeds the three M9 straps of its net under it,
+so each net is fed at 27 points. You must place the macro so that the
+chip's array falls on these positions, or recompute the drop with the
+chip's own positions.
 
-.. table:: Bump positions over the macro (um)
+.. table:: Bump nets (column ``c`` from west, row ``r`` from south)
 
    ==========  ======  ======  ======  ======  ======  ======
-   y \\ x      19.72   69.72   119.72  169.72  219.72  269.72
+   r \\ c      0       1       2       3       4       5
    ==========  ======  ======  ======  ======  ======  ======
-   23.44       VDD     VSS     VDD     VSS     VDD     VSS
-   73.44       VSS     VDD     VSS     VDD     VSS     VDD
-   123.44      VDD     VSS     VDD     VSS     VDD     VSS
+   2           VDD     VSS     VDD     VSS     VDD     VSS
+   1           VSS     VDD     VSS     VDD     VSS     VDD
+   0           VDD     VSS     VDD     VSS     VDD     VSS
    ==========  ======  ======  ======  ======  ======  ======
 
-The static drop limit of 3% on each rail is measured from these bumps to
-the cells and memories, with each memory taken at 2 mW. The chip's drop
-from the package to the bumps adds to it, so the chip's budget for that
-part is what is left of its own limit.
+The specification's static drop limit is 3% of the supply (21 mV) on each
+rail, from these bumps to the cells and memories, at the power on the
+workload with each memory taken at 2 mW. The chip's static drop limit at
+the cells covers the package and the chip's grid down to the bumps as well,
+so when the macro meets its limit the chip keeps its own limit less 3% for
+that part (2%, or 14 mV, under a 5% limit). In run ``signoff-4`` the macro
+alone dropped 10.14% (71 mV) on ``VDD`` and 7.03% (49.2 mV) on ``VSS``,
+worst under ``u_ibuf`` at (6.34, 31.2) um. It is over its own limit, and no
+share is left to the chip until the grid is changed.
 
-Clocks and timing
------------------
+Clocks
+------
 
-``clk_core`` (1.122 GHz) and ``clk_reg`` (100 MHz) each drive a clock tree
-inside the macro. The input and output delays of the interface
-specification are measured from the mean clock arrival at the macro's
-registers, so the tree's insertion delay is part of the macro's own timing
-and the Liberty views include it. The port registers stand in a band along
-the south edge in pin order, so every port path is short.
+``clk_core`` and ``clk_reg`` come from pins and are asynchronous to each
+other. Each drives a clock tree inside the macro. The insertion delay below
+is the mean clock arrival at the macro's registers, measured from the clock
+edge at a ``BUFx4_ASAP7_75t_R`` that drives the pin. The models state the
+earliest and latest register clock arrival from the pin itself (Liberty
+``min_clock_tree_path`` and ``max_clock_tree_path``).
 
-Timing in the Liberty views and in flat timing comes from the same
-extracted parasitics. The macro is flat: its sign-off timing is flat
-timing across the whole macro.
+.. table:: Clocks (insertion delay of run signoff-4, model range of run route-2)
+
+   ============  ===================  ==============  ==========================  ==============  ==============
+   Clock         Period, functional   Period, shift   Insertion delay SS/TT/FF    Model, SS       Model, FF
+   ============  ===================  ==============  ==========================  ==============  ==============
+   ``clk_core``  891 ps (1.122 GHz)   10 ns           297 / 219 / 175 ps          239 to 304 ps   144 to 188 ps
+   ``clk_reg``   10 ns                10 ns           110 / 81 / 64 ps            89 to 98 ps     54 to 60 ps
+   ============  ===================  ==============  ==========================  ==============  ==============
+
+In run ``signoff-4`` the clock skew was 54 ps and the registers on port
+paths lay within 24 ps of the mean arrival. The memories are clocked ahead
+of their own read and write registers, as the specification, section Clock
+tree, describes.
+
+Resets
+------
+
+Both reset pins are asynchronous and active low. Each passes a two-stage
+synchronizer on each clock that it resets, so it takes effect two edges
+after it falls and the logic leaves reset two edges after it rises. Assert
+both together at power-up. The interface specification, section Resets,
+gives the minimum assertion, the edges at which words are first seen and
+the order of release that sets ``STATUS.CORE_RESET``.
+
+.. table:: Each reset alone
+
+   ==============  ==================================================  ==================================
+   Pin             Resets and does                                     Leaves running
+   ==============  ==================================================  ==================================
+   ``rst_core_n``  stops the sequencer, drops every event in flight    the configuration, the counters,
+                   with its result, ignores object words, holds the    the memories and the register
+                   result outputs low and sets ``STATUS.CORE_RESET``   port, whose pending access waits
+                                                                       and is performed after the reset
+   ``rst_reg_n``   abandons the handshake in flight, holds             the core and the memories, and
+                   ``reg_ack`` and ``reg_rdata`` low, returns every    no object word is dropped
+                   register to its reset value (which sets
+                   ``STATUS.REG_RESET`` and clears the counters)
+                   and drops a memory write not yet performed
+   ==============  ==================================================  ==================================
+
+An event in flight during a register port reset reads the reset values of
+the configuration from the cycle the reset takes effect. The first start
+word after a core reset is accepted whatever the time since the last one.
+The constraints bound each reset pin to its synchronizers by one core
+period (891 ps, without clock latency) and check no hold, so the models
+carry a setup arc only for the reset pins.
+
+Port timing
+-----------
+
+The budgets, drivers and loads of every port are in the interface
+specification, section Ports (table Port timing, drivers and loads). The
+constraints add 27 ps of setup and 8 ps of hold uncertainty, 5% on-chip
+variation on cells and nets and 10% on the memories. In the functional mode
+the scan ports get 40% of their clock's period (356.4 ps for ``scan_in`` and
+``scan_out`` 0 to 7, 4 ns for chain 8), and ``scan_en`` is held low.
+
+Every budget counts from the mean clock arrival at the macro's registers.
+When you time the macro as a black box, add the insertion delay of the
+corner to each input delay and subtract it from each output delay, for
+example 320 + 297 = 617 ps for the maximum input delay of ``obj_*`` at SS.
+Propagate the clocks. With ideal clocks OpenSTA adds the model's clock tree
+delay to the macro's setup and hold checks once more and takes it off its
+output arcs, so the port slacks come out wrong by about that delay.
+
+Timed that way, the models of run ``route-2`` are within 14 ps of the flat
+timing of run ``signoff-4`` on the output ports, but optimistic on the input
+ports, because they were written without the 5% on-chip variation.
+
+.. table:: Worst input port slack, model of run route-2 against flat run signoff-4 (ps)
+
+   ============  =====  ==========  ==========  ==========  ==========
+   Ports         Check  SS model    SS flat     FF model    FF flat
+   ============  =====  ==========  ==========  ==========  ==========
+   ``obj_*``     setup  362.1       322.1       462.2       437.3
+   ``obj_*``     hold   104.0       61.4        38.0        16.7
+   ``reg_*`` in  setup  4442.3      4407.1      4684.6      4664.4
+   ``reg_*`` in  hold   53.9        35.6        17.9        8.8
+   ============  =====  ==========  ==========  ==========  ==========
+
+Until the models hold the variation, time the port paths flat with
+``sac.v``, ``sac.spef`` and ``sac_func.sdc``, or keep 45 ps at SS and 25 ps
+at FF of extra setup and hold margin on the macro's input pins.
 
 Test
 ----
 
 Scan is full. With ``scan_en`` high every flop shifts and every clock gate
-is open. Chains 0 to 7 shift on ``clk_core`` and chain 8 on ``clk_reg``,
-both at 100 MHz. Every chain inverts at each flop, so a bit that enters
-``scan_in[i]`` leaves ``scan_out[i]`` inverted when the chain's length is
-odd. Hold ``scan_en`` stable for one shift period around each change.
+is open, because ``scan_en`` is the test enable of each gate. In run
+``route-2`` it reaches all 8,043 scan enable pins (8,033 flops and 10 clock
+gates) through buffers and none inverted. In the shift mode both clocks run
+at 10 ns (100 MHz) and the scan ports get 4 ns. Hold ``scan_en`` stable for
+one shift period around each change, because neither mode's sign-off times
+it. In functional operation tie it low.
+
+Each scan flop has only an inverting output, so a chain inverts at each
+flop and ``scan_out[i]`` gives ``scan_in[i]`` inverted when the chain's
+length is odd. Each chain is ordered to start and end near its scan pins
+on the south edge, and none ends on a synchronizer's first stage. The chains are
+stitched by location, so their lengths change with each run.
+
+.. table:: Scan chains of run route-2
+
+   =====  ============  =====  =========================
+   Chain  Clock         Flops  ``scan_out`` against ``scan_in``
+   =====  ============  =====  =========================
+   0      ``clk_core``  993    inverted
+   1      ``clk_core``  993    inverted
+   2      ``clk_core``  993    inverted
+   3      ``clk_core``  994    same
+   4      ``clk_core``  993    inverted
+   5      ``clk_core``  993    inverted
+   6      ``clk_core``  993    inverted
+   7      ``clk_core``  994    same
+   8      ``clk_reg``   87     inverted
+   =====  ============  =====  =========================
+
+A flush in simulation of the final netlist of run ``route-2`` shifted
+4,970 bits through every chain and found no mismatch at any output.
+
+Memory timing views
+-------------------
+
+The five memories (``fakeram7_64x256`` for ``u_wmem``, ``u_bank0`` and
+``u_bank1``, ``fakeram7_256x32`` for ``u_dmem`` and ``fakeregfile_64x64``
+for ``u_ibuf``) have a typical timing view only (TT, 0.7 V, 25 C). The same
+view serves the slow and the fast corner, derated by 10% either way. The
+following rests on it and is therefore an estimate:
+
+- setup and hold at the memory pins and the read paths to the registers
+  beside them, including the hold margin that the early memory clock leaves;
+- the slack of every path that touches a memory at SS and FF, in the flat
+  sign-off and in the Liberty views' internal paths (the port arcs of the
+  models end at registers and pass no memory);
+- the memories' share of the power (4.2 mW from their views, to which the
+  sign-off adds the 2 mW of each memory that the specification takes), and
+  so their share of the static drop.
+
+Power on the workload
+---------------------
+
+Run ``signoff-4`` computed the power in the functional mode at TT with the
+activity of the bench's workload, over its stream window of 6.01 us
+(19,544 to 25,554 ns of the simulation).
+
+.. table:: Power on the workload (run signoff-4)
+
+   ===================================  ========
+   Part                                 mW
+   ===================================  ========
+   Total                                48.1
+   Clock network                        10.1
+   Registers                            12.3
+   Combinational logic                  11.5
+   Memories (4.2 from their views
+   and 2 added for each of the five)    14.2
+   Leakage, included above              0.75
+   ===================================  ========
+
+This is 289 nJ over the window. The static drop above was computed at this
+power.
+
+What was run and what was not
+-----------------------------
+
+The whole sign-off run ``signoff-4`` on run ``route-2`` ended SIGNOFF OPEN
+with 24 checks passed and four open: the static drop above, two clock-gate
+enables at 0.327 ns against the 0.32 ns slew limit at SS, 489 registers that
+the RTL proof has not shown equal to the RTL, and two M4 spacing violations
+where memories are stacked edge to edge. The DRC deck ran on 87 of the 435
+windows of the die. ASAP7 has no LVS deck, so the LVS check traces the
+metal to the cells' pins and extracts no device. The drop is static only.
+
+The views check read the LEF, the GDS and both Liberty models of run
+``route-2`` in the functional mode. The netlist, the parasitics and the two
+modes' constraints of the views were not read back, no flat timing was run
+from the views, and the models were not compared with the flat timing in
+the shift mode, at TT or on the scan and reset ports.

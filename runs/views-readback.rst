@@ -1,0 +1,130 @@
+Read-back of the hand-off views of run route-2
+==============================================
+
+Run ``readback-1``: ``make views-check`` (``scripts/views_check/``) on the
+views in ``build/sac/views``, which ``make views`` wrote from the final
+database of run ``route-2`` after the change stage ``eco-3``. The flat timing
+that the Liberty models are compared with is that of the whole sign-off run
+``signoff-4`` on the same database. The views were read only, with the
+check's output folder outside the build folder, at 2 threads. The whole check
+takes about 5 s. It failed: the LEF and both Liberty models do not match.
+
+Abstract and layout
+-------------------
+
+OpenROAD read ``sac.lef`` after the kit's technology LEF. The outline equals
+the die of the build's floorplan, and all 219 signal pins are on M5 on the
+south edge, west to east in the order of the interface specification,
+section Ports. That order agrees with the floorplan script's ``PORT_ORDER``.
+The supply pins are the M9 straps. The die is not 2:1 within a grid step,
+its area is over the specification's limit, and the obstructions leave a rim
+of the outline open on every signal layer:
+
+.. code-block:: text
+
+   views_check: PASS lef pin order: 219 of 219 pins west to east in the Ports table's order
+   views_check: PASS lef supply VDD: USE POWER, 53 shapes on M9 (allowed M8 M9), width 0.800 um, pitch 5.400 um, first centred at x = 5.860 um
+   views_check: FAIL lef die area: 42512.9 um2 (at most 40000 um2)
+   views_check: FAIL lef aspect: width 289.440 um against twice the height 293.760 um, off by -4.320 um (at most 2.16 um)
+   views_check: FAIL lef obstruction M1: 1 boxes within (2.160 0.000) (287.280 144.779), 1233.6 um2 of the outline left open
+
+KLayout read ``sac.gds`` (3 s, 265 cells) and found it consistent with the
+LEF:
+
+.. code-block:: text
+
+   views_check: PASS gds bounding box: (0.000 0.000) (289.440 146.880) um, LEF outline 0 0 289.440 146.880 um
+   views_check: PASS gds pin labels: 221 of 221 LEF pins labelled
+   views_check: PASS gds pin shapes: M5 219 in the GDS, M9 106 in the GDS, 325 in the LEF
+
+Timing models
+-------------
+
+OpenSTA read each Liberty model and linked it as a black box under a top
+module with one port for each pin. The ports were constrained with the
+budgets of the functional constraints, the ``BUFx4_ASAP7_75t_R`` drivers and
+the 10 fF and 5 fF loads, 27 ps and 8 ps of uncertainty and the 5% on-chip
+variation, with both clocks propagated. Every budget counts from the mean
+clock arrival at the macro's registers, so each input delay was raised and
+each output delay lowered by the arrival of the register that the flat run's
+constraints reference. That arrival lies inside the clock tree range that the
+model states:
+
+.. code-block:: text
+
+   views_check: flat clk_core mean arrival 297.2 ps at u_softmax/sum_q[11]$_DFF_P_/CLK
+   views_check: PASS lib SS clk_core tree: model 238.91 to 304.01 ps from the pin to the registers, 257.67 to 324.74 ps with the pin's driver, flat mean arrival 297.2 ps (within 20 ps)
+   views_check: PASS lib SS timed ports: 196 ports of obj_*, res_* and reg_* timed for setup and hold
+   views_check: FAIL lib SS obj_* hold: model 104.0 ps at obj_data[35], flat 61.4 ps at obj_data[35], difference +42.6 ps (at most 20)
+
+The flat slacks are the worst of the endpoints whose worst path in
+``signoff-4`` starts or ends at a port of the group (``timing/func/SS`` and
+``timing/func/FF`` of the run). The check allows 20 ps between the model and
+the flat timing.
+
+.. table:: Worst port slack, model of run route-2 against flat run signoff-4 (ps)
+
+   ==========  =====  ========  =======  =======  ========  =======  =======
+   Ports       Check  SS model  SS flat  SS diff  FF model  FF flat  FF diff
+   ==========  =====  ========  =======  =======  ========  =======  =======
+   obj_*       setup  362.1     322.1    +40.0    462.2     437.3    +24.9
+   obj_*       hold   104.0     61.4     +42.6    38.0      16.7     +21.3
+   res_*       setup  258.1     269.6    -11.5    362.0     372.0    -10.0
+   res_*       hold   83.8      97.8     -14.0    43.2      48.5     -5.3
+   reg_* in    setup  4442.3    4407.1   +35.2    4684.6    4664.4   +20.2
+   reg_* in    hold   53.9      35.6     +18.3    17.9      8.8      +9.1
+   reg_* out   setup  4788.0    4787.9   +0.1     4881.3    4882.8   -1.5
+   reg_* out   hold   93.8      97.7     -3.9     44.1      45.9     -1.8
+   ==========  =====  ========  =======  =======  ========  =======  =======
+
+What did not match
+------------------
+
+- The die is 289.44 by 146.88 um, 4.32 um short of 2:1. The floorplan
+  script sizes the core at 2:1 (285.12 by 142.56 um) and adds the 2.16 um
+  margin on every side, so the die is two grid steps narrower than twice its
+  height. Its area, 42,512.9 um2, is over the 40,000 um2 of the
+  specification's limits, which the next outline is to meet.
+- The LEF obstruction on M1 to M9 is one box from (2.16, 0) to
+  (287.28, 144.779) um. ``write_abstract_lef -bloat_occupied_layers`` covers
+  only the extent of each layer's shapes, so 2.16 um on the west and east
+  and 2.1 um on the north are open to a top-level router on every signal
+  layer (1,233.6 um2 for each layer).
+- The models are optimistic on the input ports, by 35 to 43 ps at SS and 20
+  to 25 ps at FF, and within 14 ps on the outputs. ``write_timing_model``
+  leaves out ``set_timing_derate``: on a one-flop design it wrote the same
+  setup arc (19.04 ps) with and without a 5% derate. The 5% on-chip
+  variation of the flat timing is therefore missing from the model's setup
+  and hold constraints, while the top level's own derate still acts on the
+  model's output arcs. At FF the model gives the object inputs 38.0 ps of
+  hold slack where the flat timing has 16.7 ps.
+- With ideal clocks, OpenSTA adds the model's clock tree delay to every
+  setup and hold check of the macro once more and takes it off every output
+  arc. A first try of the check with ideal clocks gave 104.5 ps on the
+  ``obj_*`` setup and -154.3 ps on the ``res_*`` hold at SS. The check
+  therefore propagates the clocks, and so must the chip's timing.
+
+Seen but not judged: the models list ``VDD`` and ``VSS`` as plain input pins
+without ``pg_pin``, and each timing session of ``make views`` reported 767
+drivers without parasitics.
+
+The check was seen to fail on a bad input. ``make views-check-broken``
+copies the LEF with ``obj_start`` moved to x = 200 um, and the LEF check
+then fails on the pin order. The layout check fails on the same copy as
+well:
+
+.. code-block:: text
+
+   views_check: FAIL lef pin order: 1 out of order: {obj_end (position 2) at x = 11.148 um is not east of obj_start (x = 200.012 um)}
+   views_check: the LEF check failed on the copy with obj_start moved, as it must
+   views_check: FAIL gds label places: 1 labels off their LEF pin: ['obj_start at (9.900 0.048) on M5']
+
+What was not run
+----------------
+
+The netlist, the parasitics and the two modes' constraints of the views were
+not read, so no flat timing was run from the views themselves. The models
+were timed in the functional mode at SS and FF only, and the scan and reset
+ports were not compared with the flat run. The LEF pin positions were held
+to the order of the Ports table, which gives no positions. No model was
+written again with the derates, and no views of a later run were read.
