@@ -157,3 +157,11 @@ image:
 slices-image: $(SAC_BUILD)/slices.png
 $(SAC_BUILD)/slices.png: $(PLACED_ODB) flow/slices_image.tcl flow/slice_bands.tcl
 	SAC_IMAGE_ODB=$(PLACED_ODB) SAC_IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/slices_image.tcl
+
+# Bump feed points of the sign-off configuration
+# The [power] sources in signoff/sac.toml are copied from this file.
+.PHONY: bump-sources
+bump-sources: $(SAC_RESULTS)/2_floorplan.odb
+	BUMP_ODB=$(SAC_RESULTS)/2_floorplan.odb BUMP_TOML=$(SAC_BUILD)/floorplan/bump_sources.toml \
+		openroad -no_init -no_splash -exit scripts/bump_sources.tcl
+	cat $(SAC_BUILD)/floorplan/bump_sources.toml

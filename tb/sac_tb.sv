@@ -1828,8 +1828,12 @@ module sac_tb;
     apply_case();
 
     // Accesses cut by a core reset at every point of their progress
+    // The register side takes each request one clk_reg cycle late, while the
+    // previous acknowledge is still in its synchronizer, so the memory access
+    // runs from about 19 to 23 ns after the request. The sweep goes to 26 ns to
+    // cut the access in each of its cycles.
     prepare_cut_words();
-    for (int step = 0; step < 29; step++) begin
+    for (int step = 0; step < 49; step++) begin
       for (int kind = 0; kind < 6; kind++) access_cut_by_reset(1'b1, kind, 2.05 + 0.5 * step, step);
     end
     check_register(ADDR_STATUS, STATUS_CORE_RESET, " after the accesses cut by core resets");
