@@ -519,11 +519,16 @@ Floorplan
 
 The die is a 2:1 rectangle with its long side south, and every pin is on the
 south edge. Utilization counts standard cells (taps included, filler and
-decap left out) and macros over the core area. The plan's estimate of 6,000
-um2 of cells and 5,250 um2 of macros gives a core of about 206 by 103 um at
-54%. Scan cells, hold buffers at the memory pins and timing repair add 10 to
-25% to the synthesized area, so the trial outline is drawn at about 48% from
-synthesis and the final outline is set from the first routed run.
+decap left out) and macros over the core area, measured on the routed
+database, and must be 54% within half a point. The floorplan script sizes the
+die from the synthesized cell area. Scan flops, buffers, the clock tree and
+hold repair grew the cell area by a factor of 1.078 from synthesis to the
+routed database in run ``route-2`` (14,252 to 15,368 um2 with taps), so the
+script takes 1.078 times the synthesized area plus the 5,253.5 um2 of
+memories as the routed area and draws the core at 54% of it. The core is
+2.16 um inside the die on every side, and its height is a whole number of
+rows. For the frozen RTL that gives a die of 282.42 by 141.21 um (39,880
+um2) and a core of 278.10 by 136.89 um.
 
 .. table:: Regions
 
@@ -540,18 +545,9 @@ synthesis and the final outline is set from the first routed run.
    south-east             register port, synchronizers, configuration
    =====================  =====================================================
 
-Signals use M1 to M7, and M8 and M9 carry only the supply. The M1 and M2
-rails run east to west, as M8 does, so an M8 strap would reach only the
-rails beneath it. The rails are therefore joined by stacked vias to
-vertical M9 straps that alternate between the nets every 2.7 um, and M8
-straps run over the memories to join their M4 supply pins to M9. Every cut
-of a stack stands 0.114 um from the next, above the deck's V6 and V7 spacing
-of 45 nm and V8 spacing of 57 nm. The via generator gives one pitch to every
-layer of a stack, so each stack is two cuts wide: four cuts at that pitch
-make 0.36 um pads on M3 to M7 under every strap, which block ten M3 tracks
-each and quadrupled the detailed routing time. Static IR drop stays within
-3% on each rail with each memory taken at 2 mW. SLVT cells are at most 32%
-of all cells.
+Stacked memories keep two rows (0.54 um) apart, because the lowest data pin
+of each memory lies 48 nm above its edge and the memory below carries M4
+obstruction up to its own edge.
 
 A placement script puts three kinds of register in bit-ordered slices: the
 memory read and write registers in bands along their macro's data pins, the
@@ -559,6 +555,63 @@ lane operand and accumulator registers in bands on the lane pitch in lane
 order, and the port registers along the south edge in pin order. A second
 script confirms after placement and after routing that every sliced
 register stays in its band in monotonic bit order.
+
+Power grid
+----------
+
+Signals use M1 to M7, and M8 and M9 carry only the supply. The grid is a
+mesh of vertical M9 straps and horizontal M8 straps, fed from the chip's
+bumps, with the M1 and M2 rails joined to it by stacked vias.
+
+The grid is sized from the current. On the workload the macro takes 48.1 mW
+(run ``signoff-4``), each memory counted at 2 mW, which is 68.7 mA on each
+net at 0.7 V. The bumps are 16 um pads on a 50 um grid, alternating between
+the nets, so the 282 by 141 um die sits under a 6 by 3 array with 9 bumps of
+each net, about 7.6 mA each. The limit of 3% is 21 mV on each net. Sign-off
+takes 0.401 ohm a square for M8 and M9, 6.3 ohm for a V8 cut, 8.2 ohm for V6
+and V7, 11.8 ohm for V4 and V5, and 17.2 ohm for V1 to V3.
+
+.. table:: Mesh
+
+   ======  =========  ========  ==================  ===========================
+   Layer   Width      Pitch     Sheet of one net    Joined by
+   ======  =========  ========  ==================  ===========================
+   M9      1.2 um     5.4 um    1.80 ohm a square   bumps, M8 straps, stacks
+   M8      0.4 um     1.62 um   1.62 ohm a square   every crossing M9 strap
+   M2      18 nm      0.54 um   46 ohm/um a rail    a stack at every M9 strap
+   ======  =========  ========  ==================  ===========================
+
+Each net's M9 straps repeat every 5.4 um and the two nets alternate every 2.7
+um, so each bump pad covers three straps of its net. With the M8 straps, the
+two layers spread a bump's current as a sheet of about 1.7 ohm a square, so
+the drop across the 50 um bump cell is a few millivolts. The M8 straps lie on
+every third rail of their net (every sixth rail of the row grid) and are 0.4
+um wide, so they cover that rail's stacks and clear the stacks of the rails
+on either side by 0.05 um. pdngen stops on M8 straps over the rows
+(PDN-0179), so ``flow/power_mesh.tcl`` draws them after pdngen, from the
+rails and straps that it finds, and adds two more rows of M8 to M9 cuts at
+each crossing, six cuts in all (1.05 ohm). The straps end at the memories'
+halos, where the rails end.
+
+A rail reaches its net's M9 strap through a stack two cuts wide at every
+crossing (40 ohm). Each stack feeds 5.4 um of rail, about 4 uA, so rails and
+stacks add less than 0.5 mV. The cuts of every stack stand 0.114 um apart,
+above the deck's V6 and V7 spacing of 45 nm and V8 spacing of 57 nm. The via
+generator gives one pitch to every layer of a stack, so the rail stacks stay
+two cuts wide: four cuts made 0.36 um pads on M3 to M7 under every strap and
+quadrupled the detailed routing time in run ``route-1``. A rail stack takes
+a pad of about 0.15 um on each of M3 to M7 under the middle of each strap,
+which is 4 of every 75 M3 tracks, 3 of 56 on M5 and 3 of 42 on M7, and one
+M4 and one M6 track on the rail's line.
+
+Each memory's M4 supply pins join every M9 strap that crosses them through a
+stack four cuts wide (11.6 ohm). ``u_ibuf`` is 8.36 um wide and has a single
+VDD strap over it: its 18 VDD pins reach that strap through 0.64 ohm of
+stacks, about 1.8 mV at 2.86 mA, and the strap carries the current 14 um to
+the mesh beyond the memory's ends, about 3 mV at 1.2 um width. M8 stays off
+the memories, because straps there took the place of the other net's stacks.
+Over a memory the four-cut stacks take about 0.37 um of M5 and M7 under each
+strap.
 
 Test
 ----
