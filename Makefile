@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 BUILD ?= build
 NUM_CORES ?= 8
 
-.PHONY: all test signoff-function early own-checks signoff routed-checks
+.PHONY: all test signoff-function placed-checks early own-checks signoff routed-checks
 
 all: test
 
@@ -18,7 +18,16 @@ include flow/views.mk
 include scripts/views_check/views_check.mk
 
 # Run the landing checks
-test: model-test signoff-function place early check-floorplan check-slices own-checks
+# The function group and the flow are independent, so make -j2 runs them side
+# by side.
+test: model-test signoff-function placed-checks
+
+# Run the checks of the placed database in turn
+placed-checks: $(PLACED_ODB)
+	$(MAKE) early
+	$(MAKE) check-floorplan
+	$(MAKE) check-slices
+	$(MAKE) own-checks
 
 # Run the function group of the sign-off command
 signoff-function:

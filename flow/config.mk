@@ -34,8 +34,31 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
-export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# Hierarchy
+# Only the units of the block diagram and the wrappers keep a module of their
+# own, and everything inside a unit is synthesized flat. Every module kept
+# (run synth-1) gave 14,252 um2 of cells and a -528 ps start at the
+# floorplan's repair; fully flat (synth-2) gave 10,798 um2 but stopped at
+# -113 ps there, and its escaped names matched none of the constraints'
+# patterns. Units and wrappers alone give 11,245 um2 and a -93 ps start that
+# repair closes (synth-3). The names are Yosys's unique module names.
+export SYNTH_MINIMUM_KEEP_SIZE = 1000000000
+SAC_KEEP_UNITS = sac_input$$sac.u_input sac_lane_array$$sac.u_lanes sac_softmax$$sac.u_softmax \
+	sac_layernorm$$sac.u_layernorm sac_score$$sac.u_score sac_sequencer$$sac.u_sequencer \
+	sac_config$$sac.u_config sac_regport$$sac.u_regport
+SAC_KEEP_WRAPPERS = sac_regfile_64x64$$sac.u_ibuf sac_ram_64x256$$sac.u_wmem sac_ram_64x256$$sac.u_bank0 \
+	sac_ram_64x256$$sac.u_bank1 sac_ram_256x32$$sac.u_dmem \
+	sac_reset_sync$$sac.u_core_reset_sync sac_reset_sync$$sac.u_config_reset_sync sac_reset_sync$$sac.u_reg_reset_sync \
+	sac_sync$$sac.u_regport.u_ack_sync sac_sync$$sac.u_config.u_request_sync \
+	sac_clock_gate$$sac.u_ibuf.u_write_clock_gate sac_clock_gate$$sac.u_ibuf.u_read_clock_gate \
+	sac_clock_gate$$sac.u_wmem.u_clock_gate sac_clock_gate$$sac.u_bank0.u_clock_gate \
+	sac_clock_gate$$sac.u_bank1.u_clock_gate sac_clock_gate$$sac.u_dmem.u_clock_gate \
+	sac_clock_gate$$sac.u_lanes.g_gate[0].u_clock_gate sac_clock_gate$$sac.u_lanes.g_gate[1].u_clock_gate \
+	sac_clock_gate$$sac.u_lanes.g_gate[2].u_clock_gate sac_clock_gate$$sac.u_lanes.g_gate[3].u_clock_gate
+export SYNTH_KEEP_MODULES = $(SAC_KEEP_UNITS) $(SAC_KEEP_WRAPPERS)
 export ABC_CLOCK_PERIOD_IN_PS = 891
+export SYNTH_CANONICALIZE_TCL = $(SAC_ROOT)/flow/synth_canonicalize.tcl
 
 # Floorplan
 -include $(SAC_BUILD)/floorplan/floorplan.mk

@@ -16,10 +16,13 @@ PIN_SIZE_UM = (0.024, 0.096)
 
 # The outline puts the routed area (cells, taps and memories) at the
 # specification's 54% on a 2:1 die. The routed standard cell and tap area is
-# the synthesized cell area times ROUTED_GROWTH, which scan flops, buffers,
-# the clock tree and hold repair add.
+# the synthesized cell area, plus the scan swap of every flop (SDFHx1 is
+# 0.27 um wider than DFFHQNx1), plus REPAIR_GROWTH of the synthesized area for
+# the clock tree, buffers, hold repair and taps (run route-2: 519 um2 on
+# 14,252 um2).
 UTILIZATION = 0.54
-ROUTED_GROWTH = 1.078
+SCAN_SWAP_UM2 = 0.270 * 0.270
+REPAIR_GROWTH = 0.0364
 ASPECT = 2.0
 MARGIN_UM = 2.160
 HALO_UM = 1.080
@@ -120,6 +123,7 @@ def read_cell_area(stat_path, macro_names):
     if start is None:
         fail(f"{stat_path} has no cell table above the top module area")
     area = 0.0
+    flops = 0
     macros = {}
     for line in lines[start + 1:ends[-1]]:
         if not line.strip():
@@ -134,9 +138,11 @@ def read_cell_area(stat_path, macro_names):
             macros[name] = macros.get(name, 0) + count
         elif "_ASAP7_75t_" in name:
             area += cell_area
+            if name.startswith("DFFHQN"):
+                flops += count
         else:
             fail(f"{stat_path}: {name} is neither a kit cell nor a memory")
-    return area, macros
+    return area, flops, macros
 
 
 def read_master(lef_path):
@@ -177,10 +183,15 @@ def orientation(master, facing):
     return turns[master.pin_edge, facing]
 
 
-def size_core(cell_area, masters):
+def routed_cell_area(cell_area, flops):
+    """Expected standard cell and tap area of the routed database."""
+    return cell_area * (1 + REPAIR_GROWTH) + flops * SCAN_SWAP_UM2
+
+
+def size_core(routed_area, masters):
     """Core width and height that put the routed area at the target utilization on a 2:1 die."""
     macro_area = sum(masters[master].width * masters[master].height for master in MACROS.values())
-    area = (ROUTED_GROWTH * cell_area + macro_area) / UTILIZATION
+    area = (routed_area + macro_area) / UTILIZATION
     # Solve (2 h - 2 m) (h - 2 m) = area for the die height h
     die_height = (6 * MARGIN_UM + math.sqrt(4 * MARGIN_UM ** 2 + 8 * area)) / 4
     height = die_height - 2 * MARGIN_UM
@@ -266,19 +277,21 @@ def main():
         fail(f"no LEF given for {sorted(missing)}")
 
     print(f"floorplan.py: reading the cell area from {args.stat}")
-    cell_area, counts = read_cell_area(args.stat, set(masters))
+    cell_area, flops, counts = read_cell_area(args.stat, set(masters))
     expected = {name: list(MACROS.values()).count(name) for name in set(MACROS.values())}
     if counts != expected:
         fail(f"the netlist holds memories {counts}, expected {expected}")
 
-    width, height, macro_area = size_core(cell_area, masters)
+    routed_area = routed_cell_area(cell_area, flops)
+    width, height, macro_area = size_core(routed_area, masters)
     core = Box(MARGIN_UM, MARGIN_UM, width, height)
     die = Box(0.0, 0.0, width + 2 * MARGIN_UM, height + 2 * MARGIN_UM)
     boxes, orients = place_macros(core, masters)
     check_gaps(core, boxes)
     pitch, pins = pin_positions(die, core)
-    utilization = (ROUTED_GROWTH * cell_area + macro_area) / (width * height)
-    print(f"floorplan.py: cells {cell_area:.1f} um2, macros {macro_area:.1f} um2")
+    utilization = (routed_area + macro_area) / (width * height)
+    print(f"floorplan.py: cells {cell_area:.1f} um2 with {flops} flops, {routed_area:.1f} um2 expected routed, "
+          f"macros {macro_area:.1f} um2")
     print(f"floorplan.py: core {width:.3f} x {height:.3f} um, {100 * utilization:.1f}% of the expected routed area")
     print(f"floorplan.py: {len(pins)} pins at a {pitch:.3f} um pitch")
 

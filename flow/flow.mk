@@ -4,6 +4,8 @@ FLOW_HOME ?= /opt/orfs/flow
 SAC_BUILD ?= $(CURDIR)/build/sac
 SAC_RTL_DIR ?= $(CURDIR)/rtl
 SAC_RESULTS = $(SAC_BUILD)/results/asap7/sac/base
+# CI gives 0 to leave out the setup repair after placement.
+SAC_PLACE_REPAIR ?= 1
 SAC_REPORTS = $(SAC_BUILD)/reports/asap7/sac/base
 SAC_STAMPS = $(SAC_BUILD)/stamps
 PLACED_ODB = $(SAC_RESULTS)/3_place.odb
@@ -20,7 +22,8 @@ FINAL_GDS = $(SAC_RESULTS)/6_final.gds
 # are swapped for scan flops after the floorplan, and maps to LVT and RVT
 # only, so that SLVT comes from timing repair on critical paths alone.
 SAC_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's goals run one at a time even under make -j.
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_HOME=$(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(SAC_BUILD) \
@@ -28,12 +31,12 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SAC_RTL_DIR=$(SAC_RTL_DIR) \
 	PLATFORM_TCL=$(CURDIR)/flow/platform.tcl
 ORFS_SYNTH = $(ORFS) "DONT_USE_CELLS=$(SAC_DONT_USE) SDF* ICG* *_ASAP7_75t_SL"
-ORFS_LAYOUT = $(ORFS) "DONT_USE_CELLS=$(SAC_DONT_USE)"
+ORFS_LAYOUT = $(ORFS) "DONT_USE_CELLS=$(SAC_DONT_USE)" SAC_PLACE_REPAIR=$(SAC_PLACE_REPAIR)
 
 # Stage inputs
 SAC_RTL = $(sort $(wildcard $(SAC_RTL_DIR)/*.sv))
 SAC_COMMON = flow/config.mk flow/platform.tcl
-SAC_SYNTH_INPUTS = $(SAC_COMMON) $(SAC_RTL) $(wildcard constraints/*.sdc)
+SAC_SYNTH_INPUTS = $(SAC_COMMON) flow/synth_canonicalize.tcl $(SAC_RTL) $(wildcard constraints/*.sdc)
 SAC_FLOORPLAN_INPUTS = $(SAC_COMMON) flow/floorplan.py flow/scan_swap.tcl flow/check_macros.tcl \
 	flow/tapcell.tcl flow/pdn.tcl flow/power_mesh.tcl flow/check_grid.tcl
 SAC_PLACE_INPUTS = $(SAC_COMMON) flow/post_place.tcl flow/check_grid.tcl flow/global_place.tcl flow/slices.tcl \
