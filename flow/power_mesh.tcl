@@ -99,4 +99,76 @@ foreach rail $rails {
 puts [format "Power mesh: %d M8 straps, %.1f um, %d added M8-M9 cuts" \
   $strap_count [expr {double($strap_length) / $dbu}] $cut_count]
 
+# Tie the straps over each memory
+# A narrow memory has one strap of a net over it (u_ibuf), which would carry
+# all of the memory's current along M9 to the mesh. An M8 strap on every
+# second supply pin of each net joins it to the straps over the memory and to
+# the first strap in the halo on either side. The pins are found from the
+# memory grid's M4 stacks. The pins of the two nets stand 0.384 um apart, so
+# these straps are 0.3 um wide and keep 0.084 um from each other. Straps stop
+# 0.1 um inside the halo, short of the row straps.
+set halo [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
+set memory_half [expr {round(0.300 * $dbu) / 2}]
+set end_gap [expr {round(0.100 * $dbu)}]
+set memory_straps 0
+set memory_cuts 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x_min [expr {[$box xMin] - $halo + $end_gap}]
+  set x_max [expr {[$box xMax] + $halo - $end_gap}]
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set pins {}
+    foreach swire [$net getSWires] {
+      foreach via_box [$swire getWires] {
+        if {![$via_box isVia]} {
+          continue
+        }
+        set via [expr {[$via_box getTechVia] ne "NULL" ? [$via_box getTechVia] : [$via_box getBlockVia]}]
+        if {![string match VIA45* [$via getName]]} {
+          continue
+        }
+        lassign [$via_box getViaXY] x y
+        if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax] && [lsearch $pins $y] < 0} {
+          lappend pins $y
+        }
+      }
+    }
+    set pins [lsort -integer $pins]
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach {y skipped} $pins {
+      odb::dbSBox_create $swire $m8 $x_min [expr {$y - $memory_half}] $x_max [expr {$y + $memory_half}] STRIPE
+      incr memory_straps
+      # Add cuts where the strap crosses a strap of its net outside the memory
+      foreach strap $straps {
+        lassign $strap strap_net strap_x_min strap_x_max strap_y_min strap_y_max
+        if {$strap_net ne $net_name || $y < $strap_y_min || $y > $strap_y_max} {
+          continue
+        }
+        set left [expr {max($strap_x_min, $x_min)}]
+        set right [expr {min($strap_x_max, $x_max)}]
+        if {$right - $left < $cut_pitch || ($left > [$box xMin] && $right < [$box xMax])} {
+          continue
+        }
+        if {$left >= [$box xMin] && $left < [$box xMax]} {
+          set left [$box xMax]
+        }
+        if {$right > [$box xMin] && $right <= [$box xMax]} {
+          set right [$box xMin]
+        }
+        for {set cut_x [expr {$left + $cut_pitch / 2}]} {$cut_x < $right - $cut_pitch / 4} {incr cut_x $cut_pitch} {
+          foreach offset [list [expr {-$cut_pitch / 2}] [expr {$cut_pitch / 2}]] {
+            odb::dbSBox_create $swire $v8 $cut_x [expr {$y + $offset}] STRIPE
+            incr memory_cuts
+          }
+        }
+      }
+    }
+  }
+}
+puts "Power mesh: $memory_straps M8 straps over the memories, $memory_cuts M8-M9 cuts in their halos"
+
 source [file join [file dirname [info script]] check_grid.tcl]
