@@ -128,3 +128,81 @@ were timed in the functional mode at SS and FF only, and the scan and reset
 ports were not compared with the flat run. The LEF pin positions were held
 to the order of the Ports table, which gives no positions. No model was
 written again with the derates, and no views of a later run were read.
+
+Run readback-2, after the abstract and model fixes
+--------------------------------------------------
+
+Run ``readback-2``: the views of run ``route-2`` were written again from the
+same final database into a folder outside the build folder with
+``make -f flow/views.mk`` and ``SAC_VIEWS``, ``SAC_VIEWS_WORK`` and
+``SAC_VIEWS_THREADS=2``, and ``make views-check`` read them back with
+``VIEWS_DIR`` and ``VIEWS_CHECK_BUILD`` pointing there. The flat timing is
+again that of ``signoff-4``. The views in ``build/sac/views`` were not
+changed.
+
+The abstract now has one obstruction over the whole die, (0, 0) to
+(289.44, 146.88) um, on each signal layer, M1 to M7. ``write_abstract_lef``
+still writes the abstract, and ``flow/views_abstract.tcl`` then widens the
+obstructions of those layers to the die. The pins stay inside the M5
+obstruction, as ``write_abstract_lef`` writes them, and M8 and M9 keep the
+extent of their shapes with the supply pins on M9. A top level with the
+macro placed at (19.2, 60.48) um was routed by OpenROAD's detailed router to
+``obj_data[0]`` and ``res_valid``. Pin access found 195 planar access points
+on the macro and none missing, both nets were routed on M5 into the pins
+from the south, and the router ended with 0 violations.
+
+.. code-block:: text
+
+   views_check: PASS lef obstruction M1: 1 boxes within (0.000 0.000) (289.440 146.880), 0.0 um2 of the outline left open
+   views_check: PASS lef obstruction M7: 1 boxes within (0.000 0.000) (289.440 146.880), 0.0 um2 of the outline left open
+
+Each Liberty model is now written in two sessions. The first writes the
+model as before. The second reads copies of the corner's libraries whose
+``cell_rise`` and ``cell_fall`` tables are scaled by the cell derates of the
+common constraints (0.95 and 1.05, the memories 0.90 and 1.10), the early
+copy for the minimum and the late copy for the maximum analysis, and writes
+a second model. Its 558 setup and hold constraint tables replace those of
+the first, whose delay arcs are kept, because the chip's timing derates
+delay arcs but not timing checks. On a one-flop design the model from the
+scaled libraries gave the same slacks as flat timing with
+``set_timing_derate`` (455.789 ps setup and 9.231 ps hold), while the model
+written with ``set_timing_derate`` alone was unchanged. Net delays are not
+derated in the model.
+
+.. table:: Worst port slack, model of readback-2 against flat run signoff-4 (ps)
+
+   ==========  =====  ========  =======  =======  ========  =======  =======
+   Ports       Check  SS model  SS flat  SS diff  FF model  FF flat  FF diff
+   ==========  =====  ========  =======  =======  ========  =======  =======
+   obj_*       setup  341.9     322.1    +19.8    451.5     437.3    +14.2
+   obj_*       hold   86.1      61.4     +24.7    27.9      16.7     +11.2
+   res_*       setup  258.1     269.6    -11.5    362.0     372.0    -10.0
+   res_*       hold   83.8      97.8     -14.0    43.2      48.5     -5.3
+   reg_* in    setup  4415.1    4407.1   +8.0     4671.3    4664.4   +6.9
+   reg_* in    hold   46.0      35.6     +10.4    13.7      8.8      +4.9
+   reg_* out   setup  4788.0    4787.9   +0.1     4881.3    4882.8   -1.5
+   reg_* out   hold   93.8      97.7     -3.9     44.1      45.9     -1.8
+   ==========  =====  ========  =======  =======  ========  =======  =======
+
+The check still fails on the die area, the aspect and the ``obj_*`` hold at
+SS:
+
+.. code-block:: text
+
+   views_check: FAIL lib SS obj_* hold: model 86.1 ps at obj_data[35], flat 61.4 ps at obj_data[35], difference +24.7 ps (at most 20)
+   views_check: FAILED: lef lib-SS, logs in /var/cache/sac-views2/check
+
+The rest of the input difference at SS lies in the flat constraints, not
+in the model. They launch each input at the clock arrival of the reference
+register, which the flat timing derates like any clock path. In a flat
+report of the same database at SS, ``obj_data[35]`` is launched for hold at
+277.2 ps and ``obj_start`` for setup at 317.2 ps, against the 297.2 ps mean
+that the check adds to the input delays, with no reconvergence credit. That
+accounts for about 20 ps of each ``obj_*`` difference. Reproducing it in the
+check would move the output differences by the same amount the other way
+(``res_*`` setup to about -31 ps), so the check was left as it was.
+
+``make views-check-broken`` on the new abstract failed on the pin order as
+it must. The netlist and the parasitics were written again but not read
+back, the two modes' constraints were not written, and no views of a later
+run were made.
