@@ -18,11 +18,12 @@ PIN_SIZE_UM = (0.024, 0.096)
 # specification's 54% on a 2:1 die. The routed standard cell and tap area is
 # the synthesized cell area, plus the scan swap of every flop (SDFHx1 is
 # 0.27 um wider than DFFHQNx1), plus REPAIR_GROWTH of the synthesized area for
-# the clock tree, buffers, hold repair and taps (run route-2: 519 um2 on
-# 14,252 um2).
+# the clock tree, buffers, hold repair and taps. Run cts-9 measured 1,016 um2
+# on 11,245 um2 of cells synthesized with the units flat inside (route-2, with
+# every module kept, 519 um2 on 14,252 um2).
 UTILIZATION = 0.54
 SCAN_SWAP_UM2 = 0.270 * 0.270
-REPAIR_GROWTH = 0.0364
+REPAIR_GROWTH = 0.0903
 ASPECT = 2.0
 MARGIN_UM = 2.160
 HALO_UM = 1.080
