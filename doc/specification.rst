@@ -521,14 +521,18 @@ The die is a 2:1 rectangle with its long side south, and every pin is on the
 south edge. Utilization counts standard cells (taps included, filler and
 decap left out) and macros over the core area, measured on the routed
 database, and must be 54% within half a point. The floorplan script sizes the
-die from the synthesized cell area. Scan flops, buffers, the clock tree and
-hold repair grew the cell area by a factor of 1.078 from synthesis to the
-routed database in run ``route-2`` (14,252 to 15,368 um2 with taps), so the
-script takes 1.078 times the synthesized area plus the 5,253.5 um2 of
-memories as the routed area and draws the core at 54% of it. The core is
-2.16 um inside the die on every side, and its height is a whole number of
-rows. For the frozen RTL that gives a die of 282.42 by 141.21 um (39,880
-um2) and a core of 278.10 by 136.89 um.
+die from the synthesized cell area. From synthesis to the routed database
+the cell area grows by the scan swap of every flop (SDFHx1 is 0.27 um wider
+than DFFHQNx1) and by the clock tree, buffers, hold repair and taps, which
+came to 9.03% of the synthesized area in run ``cts-9`` (1,016 um2). The
+units synthesized flat need more sizing at placement than the fully
+hierarchical netlist of run ``route-2`` did (3.64%).
+The script adds the same to the synthesized area, adds the 5,253.5 um2 of
+memories, and draws the core at 54% of the sum. The core is 2.16 um inside
+the die on every side, and its height is a whole number of rows. The
+synthesized netlist of run ``synth-4`` has 11,245 um2 of cells and 7,954
+flops, which gives 12,840 um2 of routed cells, a die of 265.14 by 132.57 um
+(35,149 um2) and a core of 260.82 by 128.25 um.
 
 .. table:: Regions
 
@@ -566,8 +570,8 @@ bumps, with the M1 and M2 rails joined to it by stacked vias.
 The grid is sized from the current. On the workload the macro takes 48.1 mW
 (run ``signoff-4``), each memory counted at 2 mW, which is 68.7 mA on each
 net at 0.7 V. The bumps are 16 um pads on a 50 um grid, alternating between
-the nets, so the 282 by 141 um die sits under a 6 by 3 array with 9 bumps of
-each net, about 7.6 mA each. The limit of 3% is 21 mV on each net. Sign-off
+the nets, so the 265 by 133 um die sits under a 5 by 3 array with 8 VDD and 7
+VSS bumps, at most 9.8 mA each. The limit of 3% is 21 mV on each net. Sign-off
 takes 0.401 ohm a square for M8 and M9, 6.3 ohm for a V8 cut, 8.2 ohm for V6
 and V7, 11.8 ohm for V4 and V5, and 17.2 ohm for V1 to V3.
 
@@ -607,11 +611,15 @@ M4 and one M6 track on the rail's line.
 Each memory's M4 supply pins join every M9 strap that crosses them through a
 stack four cuts wide (11.6 ohm). ``u_ibuf`` is 8.36 um wide and has a single
 VDD strap over it: its 18 VDD pins reach that strap through 0.64 ohm of
-stacks, about 1.8 mV at 2.86 mA, and the strap carries the current 14 um to
-the mesh beyond the memory's ends, about 3 mV at 1.2 um width. M8 stays off
-the memories, because straps there took the place of the other net's stacks.
-Over a memory the four-cut stacks take about 0.37 um of M5 and M7 under each
-strap.
+stacks, about 1.8 mV at 2.86 mA. To share that current with the mesh beside
+the memory, a 0.3 um M8 strap lies over every second supply pin of each net
+and runs through the halo to the first strap of its net on either side,
+where it gets two rows of cuts. The pins of the two nets stand 0.384 um
+apart, which sets the width, and the straps sit on the pins, so they clear
+the other net's stacks. The memory grid itself has no M8 straps of its own,
+because its 1.6 um straps took the place of the other net's stacks (run
+``route-2``: 4 stacks on the 18 VDD pins of ``u_ibuf``). Over a memory the
+four-cut stacks take about 0.37 um of M5 and M7 under each strap.
 
 Test
 ----

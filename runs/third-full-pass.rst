@@ -1,0 +1,81 @@
+Third full pass: closure of the second pass's open items
+========================================================
+
+The second full pass (whole sign-off run ``signoff-4`` on ``route-2`` after
+``eco-3``) left the drop, two slews, the RTL proof and two routing markers
+open, and the outline at 50.73% on a die 1.97 times as wide as tall. This
+pass changes synthesis, the outline, the power grid and the clock tree stage,
+and rebuilds the macro from synthesis (runs ``synth-4`` to ``route-3``).
+
+Synthesis size
+--------------
+
+Synthesis kept every module as a hierarchy of its own, so no constant
+propagation, logic sharing or sizing crossed a module boundary. Three
+settings were synthesized from the same RTL and run to the floorplan's
+setup repair, which times the netlist without wires:
+
+.. table:: Synthesis settings
+
+   =========  ===========================  ========  ==========  ===========  ===========
+   Run        Modules kept                 Cells     Cell area   Repair       Repair
+                                                     (um2)       start (ps)   end (ps)
+   =========  ===========================  ========  ==========  ===========  ===========
+   synth-1    every module                 119,798   14,252      -528.9       +0.016
+   synth-2    none (flat)                  90,420    10,798      -151.7       -113.2
+   synth-3    units and wrappers           95,668    11,245      -92.6        +0.239
+   =========  ===========================  ========  ==========  ===========  ===========
+
+Cells count the five memories, cell area leaves them out. In ``synth-2`` the
+repair ended with six endpoints still failing (worst ``_171189_/D``, a flop
+that the flat netlist leaves unnamed), and the flat netlist's names escape
+the hierarchy divider (``u_wmem\/u_macro``), so the macro placement and the
+constraints found nothing by their usual names:
+
+.. code-block:: text
+
+   [ERROR FLW-0901] u_wmem/u_macro is not a fakeram7_64x256
+
+``synth-3`` (with the register arrays mapped word by word, next section)
+keeps the eight units of the block diagram and every memory,
+clock-gate and synchronizer wrapper as modules and synthesizes the inside of
+each unit flat. It has 20% fewer cells than ``synth-1``, its worst path
+before repair is 436 ps shorter, and every name that the constraints, the
+crossings, the slice scripts and the layout picture use stays as it was. The
+flow takes it as run ``synth-4``, which gave the same netlist.
+
+The planned size was 51,000 placed cells. The units setting is about 1.9
+times that. Most of the difference is in the arithmetic (the lane array
+40,231 cells, the normalization 22,274), which maps to single-bit ASAP7
+cells without the stock adder map, as the timing at 1.122 GHz needs.
+
+RTL proof
+---------
+
+``signoff-4`` read 489 of 8,056 registers as differing from the RTL, and 48
+RTL and 296 netlist registers without a partner. None of it was a real
+mismatch. Yosys's memory pass joins neighbouring words of an unpacked
+register array into one wider word (``opt_mem_widen`` in the synthesis log)
+and names each flop after the joined word. ``projection_q`` is declared as
+32 words of 8 bits and came out as 8 words of 32 bits, so the netlist's
+``u_lanes/projection_q[1][0]`` holds lane 4, and the proof, which pairs
+registers by name, paired it with lane 1:
+
+.. code-block:: text
+
+   u_bank0/write_data_q[32]  D <- u_bank0/_2701_ (AO21) <- _2700_ (NOR2) <- QN of u_lanes/projection_q[1][0]
+
+In the RTL that bit of the bank's write word is lane 4
+(``rtl/sac_lane_array.sv``, ``bank_write_data[8*l +: 8] = projection_q[l]``).
+Twenty arrays were joined this way (1,892 flops), which accounts for every
+register without a partner and for the 204 that differed, and the other 285
+differing registers read one of them. The same netlist with those flops given
+their RTL names proved 8,022 of 8,056 registers equal, the rest on random
+runs, with no difference in 64 runs of 20,000 cycles.
+
+``flow/synth_canonicalize.tcl`` now maps each register array to flops word
+by word before synthesis (``memory_collect``, ``memory_map``). A synthesis
+with it proved 8,017 of 8,023 registers and settled the rest on random
+runs. It costs 0.8% of cell area and drops 33 flops of a configuration array
+that synthesis had built with 16 words for 9. Because no mismatch was found,
+no testbench case was added.
