@@ -6,11 +6,13 @@ namespace eval slices {
   # enable mux and buffers fit beside it. Each band holds one spare column,
   # so that a tap cell in a row never leaves a register without room. The
   # lane registers centre at lane_centre of the way from the west to the
-  # east memory bands.
+  # east memory bands. A port register's band reaches port_reach_um either
+  # side of its pin over port_rows rows: at a 1.152 um pin pitch four rows
+  # left obj_data_q[24] no site, where a tap column stands under its pin.
   variable column_sites 50
   variable lane_rows 10
   variable lane_centre 0.5
-  variable port_rows 4
+  variable port_rows 6
   variable port_reach_um 1.5
   variable logic_levels 3
   variable buffer_levels 16

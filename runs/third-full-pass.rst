@@ -79,3 +79,70 @@ with it proved 8,017 of 8,023 registers and settled the rest on random
 runs. It costs 0.8% of cell area and drops 33 flops of a configuration array
 that synthesis had built with 16 words for 9. Because no mismatch was found,
 no testbench case was added.
+
+Hold buffers
+------------
+
+The tree stage of ``cts-8`` inserted 1,829 hold buffers. With every buffer
+taken out of a copy of its database and the copy timed at both corners, the
+endpoints that they served sort as follows (slack before repair, FF):
+
+.. table:: Hold buffers of run cts-8 by endpoint
+
+   ==============================  ========  =========  ======================
+   Endpoint                        Buffers   Endpoints  Median slack before
+   ==============================  ========  =========  ======================
+   memory inputs (data, address)   1,163     859        +3.7 ps
+   scan inputs                     294       304        +7.0 ps
+   ``obj_*`` inputs                319       80         -31 ps
+   ``reg_*`` inputs                50        50         +0.2 ps
+   other register inputs           3         3
+   ==============================  ========  =========  ======================
+
+1,043 buffers served endpoints that already met hold and were only inside
+the 10 ps margin. The memories were the cause: each memory clock gate hung
+two buffer levels above the register leaf nearest to it, where the clock
+reached the memory only 5 to 17 ps before its read and write registers at
+FF, against the memories' 50 ps hold time on their inputs. The count of 222
+for ``cts-7`` in the first pass could not be checked, because its database
+no longer exists, and the same scripts gave 1,829 in ``cts-6`` as in
+``cts-8``.
+
+The gates now hang three levels above the leaf (``flow/post_cts.tcl``). On
+the copy of ``cts-8`` that took every memory input to +8 ps or more before
+repair (median +18.1 ps) and cost 6.5 ps of setup in the normalization,
+which setup repair recovers. The tree stage of ``cts-9`` inserted 1,145 hold
+buffers:
+
+.. code-block:: text
+
+   Clock tree: u_bank0/u_clock_gate/u_icg on clknet_2_3_0_clk_core_regs, 3 levels above the leaf clkbuf_leaf_377_clk_core_regs 3.6 um away
+   [INFO RSZ-0046] Found 666 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 1145 hold buffers.
+
+The scan inputs need another fix that was not made: 3,176 of the 8,033
+chain links join flops on different clock leaves, because the chains are
+stitched before global placement, and 296 of the 300 scan inputs under the
+margin are such links. Stitching each chain again leaf by leaf after the
+tree would save about 250 buffers (estimated, not run). The ``obj_*``
+buffers are real: the input budget is measured from the reference register
+``u_score/hidden[64]``, whose clock arrives about 52 ps before that of the
+input registers at SS.
+
+Clock-gate enable slew
+----------------------
+
+The two enables over the limit in ``signoff-4`` are one net,
+``group_enable[0]``, driven by an INVx1 in the sequencer and shared by the
+gates of lane groups 0 and 1. At placement the gates stood 30 um from the
+driver (96 ps of slew). The tree builder moved them 80 to 95 um away, and no
+design repair runs after it, so the routed net (97.6 um, 19.0 fF) read 0.327
+ns against 0.32 ns. The flow's later estimates gave 288 ps, so a slew margin
+did not catch it either. ``flow/post_cts.tcl`` now gives every clock-gate
+enable that spans more than 40 um an INVx3 or BUFx4 driver (on route-2's
+parasitics an INVx3 gave 0.127 ns):
+
+.. code-block:: text
+
+   Clock gate enable: u_sequencer/_1743_ drives group_enable\[0\] over 68.9 um, INVx1_ASAP7_75t_R now INVx3_ASAP7_75t_L
+   Clock gate enable: u_sequencer/_1742_ drives group_enable\[2\] over 88.8 um, INVx1_ASAP7_75t_R now INVx3_ASAP7_75t_L
