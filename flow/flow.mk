@@ -168,3 +168,10 @@ bump-sources: $(SAC_RESULTS)/2_floorplan.odb
 	BUMP_ODB=$(SAC_RESULTS)/2_floorplan.odb BUMP_TOML=$(SAC_BUILD)/floorplan/bump_sources.toml \
 		openroad -no_init -no_splash -exit scripts/bump_sources.tcl
 	cat $(SAC_BUILD)/floorplan/bump_sources.toml
+
+# Layout picture with wires and the supply grid
+# make wires-image ODB=<database> IMAGE=<png>
+.PHONY: wires-image
+wires-image:
+	@test -n "$(ODB)" -a -n "$(IMAGE)" || { echo "wires-image needs ODB=<database> IMAGE=<png>"; exit 1; }
+	SAC_IMAGE_ODB=$(abspath $(ODB)) SAC_IMAGE=$(abspath $(IMAGE)) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/save_wires_image.tcl

@@ -99,6 +99,57 @@ foreach rail $rails {
 puts [format "Power mesh: %d M8 straps, %.1f um, %d added M8-M9 cuts" \
   $strap_count [expr {double($strap_length) / $dbu}] $cut_count]
 
+# Clear the memories' pin edges
+# A strap that overlaps a memory's signal pin edge by more than a cut gets
+# stacks on the supply pins right beside the signal pins, and their M5 to M7
+# pads cut the signal pins off: in run route-3, with 1.2 um straps, the VSS
+# strap at x 34.96 to 36.16 over the east edge of u_wmem and u_dmem left 12
+# of their pins without a path (DRT-0255). Remove every stack within 1 um of
+# a memory's signal pins.
+set edge_clearance [expr {round(1.0 * $dbu)}]
+set removed_stacks 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pin_x_min ""
+  set pin_x_max ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    if {$pin_x_min eq "" || [$pin_box xMin] < $pin_x_min} {
+      set pin_x_min [$pin_box xMin]
+    }
+    if {$pin_x_max eq "" || [$pin_box xMax] > $pin_x_max} {
+      set pin_x_max [$pin_box xMax]
+    }
+  }
+  set box [$inst getBBox]
+  set x_low [expr {$pin_x_min - $edge_clearance}]
+  set x_high [expr {$pin_x_max + $edge_clearance}]
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach via_box [$swire getWires] {
+        if {![$via_box isVia]} {
+          continue
+        }
+        lassign [$via_box getViaXY] x y
+        if {$x < $x_low || $x > $x_high || $y < [$box yMin] || $y > [$box yMax]} {
+          continue
+        }
+        set via [expr {[$via_box getTechVia] ne "NULL" ? [$via_box getTechVia] : [$via_box getBlockVia]}]
+        if {[regexp {^(VIA45|via5_6|via6_7|via7_8|via8_9)} [$via getName]]} {
+          odb::dbSBox_destroy $via_box
+          incr removed_stacks
+        }
+      }
+    }
+  }
+}
+puts "Power mesh: $removed_stacks memory stack vias removed beside the signal pins"
+
 # Tie the straps over each memory
 # A narrow memory has one strap of a net over it (u_ibuf), which would carry
 # all of the memory's current along M9 to the mesh. An M8 strap on every
