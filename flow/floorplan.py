@@ -36,6 +36,12 @@ PIN_EDGE_UM = 4.0
 # two M4 spacing violations at the read-data pin 0 of u_wmem and u_bank1).
 # Stacked memories keep two rows apart.
 STACK_GAP_UM = 0.540
+# The memories' signal pins are 24 nm tall on M4 and sit 12 nm above a
+# multiple of the M4 pitch from the macro origin, as the M4 tracks do from
+# the die origin. A memory whose origin is off that pitch has pins between
+# tracks: in run route-3, with u_dmem 30 nm off, the router found no path to
+# 13 of its pins (DRT-0255). Each memory origin lies on a multiple of it.
+M4_PITCH_UM = 0.048
 
 MACROS = {
     "u_wmem": "fakeram7_64x256",
@@ -219,13 +225,15 @@ def place_macros(core, masters):
         orients[name] = orientation(master, facing)
 
     wmem = masters[MACROS["u_wmem"]]
-    put("u_wmem", core.x, core.top - wmem.height, "east")
+    put("u_wmem", core.x, snap_down(core.top - wmem.height, M4_PITCH_UM), "east")
     dmem = masters[MACROS["u_dmem"]]
-    put("u_dmem", boxes["u_wmem"].right - dmem.width, boxes["u_wmem"].y - STACK_GAP_UM - dmem.height, "east")
-    put("u_ibuf", core.x, core.y + BAND_UM, "east")
+    put("u_dmem", boxes["u_wmem"].right - dmem.width,
+        snap_down(boxes["u_wmem"].y - STACK_GAP_UM - dmem.height, M4_PITCH_UM), "east")
+    put("u_ibuf", core.x, snap_up(core.y + BAND_UM, M4_PITCH_UM), "east")
     bank = masters[MACROS["u_bank1"]]
-    put("u_bank1", core.right - bank.width, core.top - bank.height, "west")
-    put("u_bank0", core.right - bank.width, boxes["u_bank1"].y - STACK_GAP_UM - bank.height, "west")
+    put("u_bank1", core.right - bank.width, snap_down(core.top - bank.height, M4_PITCH_UM), "west")
+    put("u_bank0", core.right - bank.width,
+        snap_down(boxes["u_bank1"].y - STACK_GAP_UM - bank.height, M4_PITCH_UM), "west")
     return boxes, orients
 
 
