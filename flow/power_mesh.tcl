@@ -132,15 +132,17 @@ foreach inst [$block getInsts] {
   foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {
       foreach via_box [$swire getWires] {
-        if {![$via_box isVia]} {
+        if {[$via_box xMax] < $x_low || [$via_box xMin] > $x_high || [$via_box yMin] < [$box yMin] || [$via_box yMax] > [$box yMax]} {
           continue
         }
-        lassign [$via_box getViaXY] x y
-        if {$x < $x_low || $x > $x_high || $y < [$box yMin] || $y > [$box yMax]} {
-          continue
-        }
-        set via [expr {[$via_box getTechVia] ne "NULL" ? [$via_box getTechVia] : [$via_box getBlockVia]}]
-        if {[regexp {^(VIA45|via5_6|via6_7|via7_8|via8_9)} [$via getName]]} {
+        # Take the stack's vias and the pads that pdngen adds between them
+        if {[$via_box isVia]} {
+          set via [expr {[$via_box getTechVia] ne "NULL" ? [$via_box getTechVia] : [$via_box getBlockVia]}]
+          if {[regexp {^(VIA45|via5_6|via6_7|via7_8|via8_9)} [$via getName]]} {
+            odb::dbSBox_destroy $via_box
+            incr removed_stacks
+          }
+        } elseif {[[$via_box getTechLayer] getName] in {M5 M6 M7 M8}} {
           odb::dbSBox_destroy $via_box
           incr removed_stacks
         }
@@ -148,7 +150,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "Power mesh: $removed_stacks memory stack vias removed beside the signal pins"
+puts "Power mesh: $removed_stacks memory stack shapes removed beside the signal pins"
 
 # Tie the straps over each memory
 # A narrow memory has one strap of a net over it (u_ibuf), which would carry

@@ -146,3 +146,32 @@ parasitics an INVx3 gave 0.127 ns):
 
    Clock gate enable: u_sequencer/_1743_ drives group_enable\[0\] over 68.9 um, INVx1_ASAP7_75t_R now INVx3_ASAP7_75t_L
    Clock gate enable: u_sequencer/_1742_ drives group_enable\[2\] over 88.8 um, INVx1_ASAP7_75t_R now INVx3_ASAP7_75t_L
+
+Change stage
+------------
+
+The change stage (``flow/eco.tcl``) still routes every signal net again after
+an edit. An incremental version was tried on a copy of run ``route-2``'s
+database and did not reach a result, so it did not land. What was found:
+
+- The routed database keeps the global router's guides on all 126,614 nets
+  (1,054,493 guides), and the detailed router works on every net that has
+  guides. With 7 nets' wires destroyed and every guide kept, it logged
+  ``Done with 500690 vertical wires``, as many as the first route. With the
+  other nets' guides cleared it read ``Number of guides: 33``.
+- Even then the router's first iteration covers the whole die, and memory
+  grew as in a full route (13.4 GB at 10% of the first iteration).
+- ``extract_parasitics`` rewrote every sampled net and dropped all 198,586
+  patch rectangles, so extraction must run in a session of its own, on a
+  database on disk, never before routing in the same session.
+- Routing each group of changed nets in a session whose die and gcell grid
+  are cut to a window around them worked for small windows (2 and 6 nets,
+  4.5 to 5.4 GB, 0 and 4 violations) but still ripped up every net inside
+  the window, clock trunks included, and a window of 7.5% of the die reached
+  19.6 GB before it was stopped.
+
+The repair tried on route-2's database was the enable slew (two buffers from
+``repair_design``) and fast-corner hold to a 5 ps margin (8 buffers, 10 new
+cells and 19 changed nets). No database came out of it, so there are no
+figures after. The causes of the slew and of most hold buffers are now fixed
+in the clock tree stage instead.
