@@ -21,7 +21,10 @@ CHAINS = 9
 REGISTER_CHAIN = 8
 
 # The plan's regions: the core edges a memory touches, the side its pins
-# face, and the memory it sits under.
+# face, and the memory it sits under. A memory touches an edge when it stands
+# less than one M4 pitch (48 nm) inside it, because the floorplan puts each
+# memory origin on the M4 pitch.
+EDGE_SLACK_DBU = 48
 REGIONS = {
     "u_wmem/u_macro": {"edges": {"north", "west"}, "pins": "east"},
     "u_dmem/u_macro": {"edges": set(), "pins": "east", "under": "u_wmem/u_macro", "align": "east"},
@@ -175,8 +178,9 @@ def check_macros(report, facts):
         towards = "east" if middle < centre else "west"
         if pins != region["pins"] or pins != towards:
             wrong.append(f"{name} ({macro['orient']}) has its pins to the {pins}")
-        touching = {side for side, flush in (("west", box[0] == core[0]), ("south", box[1] == core[1]),
-                                              ("east", box[2] == core[2]), ("north", box[3] == core[3])) if flush}
+        gaps = (("west", box[0] - core[0]), ("south", box[1] - core[1]),
+                ("east", core[2] - box[2]), ("north", core[3] - box[3]))
+        touching = {side for side, gap in gaps if 0 <= gap < EDGE_SLACK_DBU}
         if not region["edges"] <= touching:
             wrong.append(f"{name} touches {sorted(touching)}, not {sorted(region['edges'])}")
         if region.get("half") == "south" and middle > (core[1] + core[3]) / 2 and box[3] > (core[1] + core[3]) / 2:
