@@ -19,6 +19,7 @@
 # stopped. Routing every signal net again from the guides takes as long as
 # the first detailed route (about an hour at 8 threads).
 
+set eco_dir [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
 if {![info exists ::env(SAC_ECO_INPUT)]} {
   set ::env(SAC_ECO_INPUT) 5_3_fillcell.odb
@@ -172,6 +173,45 @@ foreach name $drc_nets {
   set touched($name) [$block findNet $name]
 }
 puts "ECO: $changed new or resized cells, [array size touched] nets changed or moved"
+
+# Keep the wires when only threshold flavours changed
+# A swap between flavours keeps the cell's footprint and pins, so no wire
+# changes. The swaps are applied to the routed database in a session of its
+# own, because this session's extraction dropped the router's patch wires.
+set swaps {}
+set reroute [llength $drc_nets]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists before($name)]} {
+    set reroute 1
+    continue
+  }
+  lassign $before($name) old_master old_location
+  set master [$inst getMaster]
+  if {$old_master eq [$master getName] && $old_location eq [$inst getLocation]} {
+    continue
+  }
+  set old [[ord::get_db] findMaster $old_master]
+  if {$old_location ne [$inst getLocation] || [$old getWidth] != [$master getWidth]
+      || [regsub {_ASAP7_75t_[A-Z]+$} $old_master {}] ne [regsub {_ASAP7_75t_[A-Z]+$} [$master getName] {}]} {
+    set reroute 1
+    continue
+  }
+  lappend swaps [list $name [$master getName]]
+}
+if {!$reroute} {
+  set swap_file $::env(RESULTS_DIR)/5_4_eco_swaps.tcl
+  set stream [open $swap_file w]
+  puts $stream "set sac_eco_swaps [list $swaps]"
+  close $stream
+  foreach corner $::env(CORNERS) {
+    puts [format "ECO estimate: corner %s setup WNS %.2f ps, hold WNS %.2f ps" $corner \
+      [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
+  }
+  puts "ECO: [llength $swaps] flavour swaps, no wire changes; applied to $::env(SAC_ECO_INPUT) in a new session"
+  exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads 1 $eco_dir/eco_swap.tcl >@ stdout 2>@ stderr
+  exit
+}
 global_route -end_incremental
 
 # Destroy every signal wire and route anew from the guides

@@ -82,7 +82,7 @@ $(SAC_STAMPS)/route.sha256: sac-force
 	$(call sac_stamp,$(SAC_ROUTE_INPUTS),$(ORFS_LAYOUT))
 
 $(SAC_STAMPS)/eco.sha256: sac-force
-	$(call sac_stamp,flow/eco.tcl,$(ORFS_LAYOUT))
+	$(call sac_stamp,flow/eco.tcl flow/eco_swap.tcl,$(ORFS_LAYOUT))
 
 sac-force:
 
