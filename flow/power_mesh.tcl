@@ -67,6 +67,21 @@ foreach net_name {VDD VSS} {
   }
 }
 
+# Keep each added cut inside an M9 strap of its net
+# A cut beyond a strap's end leaves its 40 nm M9 pad alone, under the M9
+# minimum area (run route-4: 8 M9.A.1 markers at the core's south edge).
+proc inside_strap {straps net_name x y} {
+  set half 20
+  foreach strap $straps {
+    lassign $strap strap_net x_min x_max y_min y_max
+    if {$strap_net eq $net_name && $x - $half >= $x_min && $x + $half <= $x_max
+        && $y - $half >= $y_min && $y + $half <= $y_max} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Draw the straps and the added cuts
 set strap_count 0
 set strap_length 0
@@ -91,8 +106,10 @@ foreach rail $rails {
       continue
     }
     foreach offset [list $cut_pitch [expr {-$cut_pitch}]] {
-      odb::dbSBox_create $swire $v8 $cut_x [expr {$y + $offset}] STRIPE
-      incr cut_count
+      if {[inside_strap $straps $net_name $cut_x [expr {$y + $offset}]]} {
+        odb::dbSBox_create $swire $v8 $cut_x [expr {$y + $offset}] STRIPE
+        incr cut_count
+      }
     }
   }
 }
