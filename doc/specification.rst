@@ -3,7 +3,10 @@ Self-attention classifier macro
 
 The ``sac`` macro is the self-attention object classifier of the Level-1
 trigger processor. It is one flat hard macro on ASAP7 with five SRAM macros
-and about 51,000 placed standard cells. An event of up to 16 objects enters
+and about 104,000 placed standard cells (run ``route-4``), twice the 51,000
+first planned. The datapath maps to single-bit cells without the stock
+adder cells, as the clock needs, and scan flops, hold buffers at the memory
+inputs and timing repair add to the synthesized count. An event of up to 16 objects enters
 as 64-bit words, is projected to query, key and value vectors, passes one
 attention layer with a softmax per row, and is normalized, pooled and scored
 by two dense layers. It leaves as a 16-bit score with four trigger bits, a

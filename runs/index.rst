@@ -33,6 +33,15 @@ Records of the runs that decided something are beside this table.
    eco-1      5045e3f     change, stopped   not read    not read    +0.63     0         none   not read     second-full-pass
    eco-2      5045e3f     change            +9.52       0           +0.63     0         lost   not read     second-full-pass
    eco-3      5045e3f     change            +9.52       0           +0.63     0         2 M4   20,511       second-full-pass
+   synth-4    5045e3f     synthesis         not timed   not timed   no tree   no route  none   16,367       third-full-pass
+   place-8    5045e3f     detailed place    +0.018      0           no tree   no route  none   17,728       third-full-pass
+   cts-9      5045e3f     clock tree        0.00        0           +10.0     no route  none   18,074       third-full-pass
+   place-10   5045e3f     detailed place    +0.001      0           no tree   no route  none   not read     third-full-pass
+   cts-11     5045e3f     clock tree        -0.49       -0.79       +9.88     no route  none   not read     third-full-pass
+   grt-5      5045e3f     global route      +0.074      0           +10.02    0         none   not read     third-full-pass
+   route-3    5045e3f     detailed, failed  not read    not read    not read  0         stop   not read     third-full-pass
+   route-4    5045e3f     detailed route    not read    not read    not read  0         0      not read     third-full-pass
+   eco-4      5045e3f     change (swaps)    -6.47       not read    +5.48     0         0      17,965       third-full-pass
    =========  ==========  ================  ==========  ==========  ========  ========  =====  ===========  =================================
 
 Area is the flow's design area (standard cells and macros); for ``eco-3``

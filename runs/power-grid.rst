@@ -47,6 +47,12 @@ Fix
 - The memory grid has no M8 straps, and its M4 to M9 stacks are four cuts
   wide. ``u_ibuf`` then has 18 VDD and 38 VSS stacks, ``u_dmem`` 108 of each.
 - The M9 straps are 1.2 um wide instead of 0.8 um.
+- A 0.3 um M8 strap lies over every second supply pin of each memory and
+  runs through the halo to the first strap of its net on either side, so a
+  narrow memory under a single strap of a net shares the mesh beside it.
+- No memory stack stands within 1 um of a memory's signal pins (with 1.2 um
+  straps, stacks beside the pins of ``u_wmem`` and ``u_dmem`` cut them off
+  from the router in the first try of run ``route-3``).
 
 The specification, section Power grid, derives the widths and pitches from
 the current.
@@ -76,15 +82,24 @@ Results
    ``signoff-4``       M9 straps, memory M8 straps            10.14%    7.03%     ``u_ibuf``
    ``tie``             and 0.2 um M8 ties, every 2nd rail     7.52%     4.31%     ``u_ibuf``
    ``grid-1``          mesh, memory stacks, M9 0.8 um         3.03%     2.93%     ``u_ibuf``, ``u_dmem``
+   ``signoff-5``       and memory straps, M9 1.2 um           2.11%     2.33%     ``u_ibuf``
    ==================  =====================================  ========  ========  =================
 
 In ``grid-1`` the rows read at most 1.8% on either net. The rest of the drop
 at the memories is their own stacks and the single strap that crosses
-``u_ibuf``, which is why the straps were widened before the full run.
+``u_ibuf``, which is why the straps were widened and the memory straps added
+before the full run. ``signoff-5`` is the whole sign-off run on run
+``route-4``, a smaller die (265.14 by 132.57 um) under fewer bumps (8 VDD
+and 7 VSS) at 47.1 mW: 14.8 mV on VDD and 16.3 mV on VSS, both at
+``u_ibuf``. The copies of ``grid-1`` and ``tie`` carried run ``route-2``'s
+die and bumps.
 
 What was not checked
 --------------------
 
 The copies were not checked for DRC, since their signal wires were routed
-around the old grid. The grid of the full run is held to DRC and LVS by the
-whole sign-off run.
+around the old grid. On the full run the deck found 8 M9 minimum-area
+markers at the core's south edge: added cuts beyond the end of an M9 strap
+left their 40 nm M9 pads alone. Commit ``cfbd1c1`` keeps every added cut
+inside a strap of its net (98 fewer cuts on the same floorplan) and has not
+been through a full run. Current density was not judged.

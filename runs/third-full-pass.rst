@@ -175,3 +175,131 @@ The repair tried on route-2's database was the enable slew (two buffers from
 cells and 19 changed nets). No database came out of it, so there are no
 figures after. The causes of the slew and of most hold buffers are now fixed
 in the clock tree stage instead.
+
+Outline
+-------
+
+The floorplan script now draws the 2:1 die from the routed area at 54%
+(specification, section Floorplan). The growth from synthesis to the routed
+database was taken from run ``route-2`` first (3.64% beside the scan swap).
+On the units-flat netlist, run ``place-8`` and ``cts-9`` on a 260.82 by 130.41
+um die placed 12,386 um2 of cells (54.8%) and reached 12,731 um2 after the
+tree (55.9%), so they were stopped and the growth set to what ``cts-9``
+measured (9.03%). The die is then 265.14 by 132.57 um, and the routed
+database of ``route-4`` reads 53.98%, inside the half point that
+``make routed-checks`` now holds:
+
+.. code-block:: text
+
+   utilization: 53.98% (range 53.5% to 54.5%)
+   utilization: PASS
+
+Routing at the memories
+-----------------------
+
+Two faults stopped the first detailed routes of this outline (run
+``route-3``), both at the memories' pin edges:
+
+.. code-block:: text
+
+   [ERROR DRT-0255] Maze Route cannot find path of net u_dmem/macro_read_data\[13\] in worker of routeBox ( 31920 47880 ) ( 35910 51870 ).
+
+With 1.2 um straps, the VSS strap over the east edge of ``u_wmem`` and
+``u_dmem`` got three-cut stacks on the supply pins right beside the signal
+pins. The mesh script now removes every memory stack within 1 um of a
+memory's signal pins (60 stacks). That freed ``u_wmem``, but ``u_dmem``
+still failed: the memories' 24 nm signal pins sit 12 nm above a multiple of
+the M4 pitch from the macro origin, as the M4 tracks do from the die origin,
+and ``u_dmem`` and ``u_bank0`` stood 30 nm off the pitch, so their pins lay
+between tracks. The floorplan script now puts every memory origin on the M4
+pitch, and the floorplan check accepts a memory within one M4 pitch of its
+core edge. Run ``route-4`` then routed with no violation. The two M4 spacing
+markers of ``signoff-4`` between stacked memories are gone too, with two
+rows between them.
+
+Runs
+----
+
+.. table:: The closure run (flow of commit 1fa690b)
+
+   ===========  ==============================================================
+   Run          Result
+   ===========  ==============================================================
+   synth-4      95,668 cells, 11,245 um2 of cells, 7,954 flops
+   place-10     setup repair at placement ends at +0.001 ps
+   cts-11       674 hold buffers (1,829 in cts-8), setup -0.49 ps, hold +9.88 ps
+   grt-5        overflow 0, 717,603 um, setup +0.074 ps after repair
+   route-4      0 router violations, 569,329 um, 1,055,570 vias, 58 min, 33.2 GB
+   eco-4        setup -6.47 ps at SS after extraction; four cells swapped to
+                SLVT in place, estimate +4.99 ps, wires kept
+   signoff-5    SIGNOFF FAIL: 23 passed; rtl, routing and ir failed only on
+                their pending rows, which had nothing left to cover; drc
+                failed on 8 markers; electrical open
+   ===========  ==============================================================
+
+.. table:: Before and after (whole sign-off runs)
+
+   ============================  =====================  =====================
+   Figure                        signoff-4 (route-2)    signoff-5 (route-4)
+   ============================  =====================  =====================
+   Die                           289.44 x 146.88 um     265.14 x 132.57 um
+   Die area                      42,513 um2             35,150 um2
+   Utilization (routed)          50.73%                 53.98%
+   Placed cells                  126,374                104,359
+   Cell area                     15,258 um2             12,711 um2
+   Setup, func SS                +9.5 ps                +5.0 ps
+   Hold, FF                      +0.6 ps                +5.5 ps
+   Setup, shift SS               +452.6 ps              +526.1 ps
+   clk_core insertion, SS / FF   297 / 175 ps           271 / 162 ps
+   Clock skew                    54 ps                  81 ps
+   Port skew                     24 ps                  42 ps
+   Wire length                   632,239 um             569,329 um
+   Static drop VDD / VSS         10.14% / 7.03%         2.11% / 2.33%
+   Power on the workload         48.1 mW                47.1 mW
+   RTL proof                     489 registers differ   passes
+   Routing check                 2 M4 spacing           passes
+   DRC, judged markers           0                      8 (M9.A.1)
+   Slew over the limit, SS       2 pins                 49 pins
+   SLVT share                    1.37%                  3.87%
+   ============================  =====================  =====================
+
+The bench figures did not change (interval 280 cycles, latency 299, spread
+0), nor did coverage (99.25% lines, 99.28% branches) and mutants (93.3%,
+95.0%). ``make routed-checks`` passed on ``route-4``: slices (3,556 registers
+in 17 groups), SLVT share, utilization, softmax bound, four-state run and the
+scan flush of the final netlist.
+
+Clock tree
+----------
+
+On ``route-2`` the mean ``clk_core`` arrival at the registers was 297 ps at
+SS, spread from 271.8 to 325.6 ps. The lane groups' gated branches came
+early (median 279.5 ps against 303.0 ps for ungated registers), because the
+tree builder's balancing added only two delay buffers, and the branches that
+carry the memory gates came late (up to 320.9 ps under ``u_bank1``'s gate),
+because the gates were hung on them after the tree was built. On
+``route-4`` the insertion fell to 271 ps and the skew rose to 81 ps. The
+memory gates now hang three levels above the leaf, on a level-2 net of the
+tree, which takes their load off the level-5 buffers but was not measured
+apart from the rest. Setup closed with 5 ps at SS, so the skew was not
+worked on further in this pass.
+
+Open after this pass
+--------------------
+
+- Slew (``electrical``): 49 pins over 0.32 ns at SS, worst 0.334 ns, on one
+  net inside the bank wrapper, a BUFx24 driving 152 pins over 20 um. The
+  flow's repair estimated it under the limit.
+- DRC: 8 M9 minimum-area markers at the core's south edge, where added M8 to
+  M9 cuts lay past the end of an M9 strap. Fixed in the mesh script at commit
+  ``cfbd1c1``, not yet rebuilt.
+- The change stage's path that edits and reroutes has still not run to its
+  end.
+- The scan chains are stitched before placement and 3,176 links cross clock
+  leaves, which costs about 250 hold buffers (estimated).
+- ``route-4`` came from ``make final`` through detailed routing. The change
+  stage was edited while that run was in it (to keep the wires for the four
+  flavour swaps), so it and the last stage were run by their commands in
+  ``flow/flow.mk``. A later ``make routed-checks`` ran both again and wrote
+  the same database after the sign-off run had taken its copy. A
+  ``make signoff`` from an empty build folder at one commit has not been run.
