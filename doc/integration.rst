@@ -7,11 +7,11 @@ it from its Liberty views or flat from its netlist and parasitics. The ports
 and their protocols are in the interface specification, and this document
 gives what you need beyond them.
 
-The figures below come from the layout of run ``route-2`` and from the
-whole sign-off run ``signoff-4`` on it, and each names its run. The outline
-will change in the next routed run. Every figure that follows from it is in
-the table Outline of run route-2, and the other figures of a run are in the
-README with the run that made them.
+The figures below come from the layout of run ``route-4`` after its change
+stage ``eco-4``, built by the flow at commit ``1fa690b``, and from the whole
+sign-off run ``signoff-5`` on it, and each names its run. Every figure that
+follows from the outline is in the table Outline of run route-4, and the
+other figures of a run are in the README with the run that made them.
 
 Views
 -----
@@ -37,9 +37,10 @@ Views
 ``make views-check`` reads them back as you would: the LEF in OpenROAD, the
 GDS in KLayout and each Liberty model in OpenSTA as a black box, whose port
 slacks it compares with the flat sign-off timing. On the views of run
-``route-2`` it fails on the outline, the obstructions and the input timing
-of the models. Each is described below where it matters, and the record is
-Read-back of the hand-off views of run route-2.
+``route-4``, compared with the flat timing of run ``signoff-5``, the LEF and
+the GDS pass and the check fails on the slow model alone, whose hold slack
+on ``obj_*`` is 24.1 ps above the flat one against a tolerance of 20 ps.
+The model timing is described below under Port timing.
 
 Outline and pins
 ----------------
@@ -52,67 +53,69 @@ the westmost pin and a bus is placed from bit 0 upwards. The pin at
 position ``p`` is centred at the first pin's x plus ``p`` pitches.
 
 Signals use M1 to M7 inside the macro, and M8 and M9 carry only its supply.
-Keep your routing on M1 to M7 out of the whole outline. In run ``route-2``
-the LEF obstruction covers only the extent of the macro's shapes, so a rim
-of the outline is open in the abstract although it must not be used.
+Keep your routing on M1 to M7 out of the whole outline. In run ``route-4``
+the LEF obstruction on M1 to M7 covers the whole outline, and on M8 and M9
+it covers the extent of the macro's supply shapes.
 
-.. table:: Outline of run route-2
+.. table:: Outline of run route-4
 
    ================================  ========================================
    Figure                            Value
    ================================  ========================================
-   Die, width by height              289.44 by 146.88 um (42,512.9 um2)
-   Core                              (2.16, 2.16) to (287.28, 144.72) um
-   Signal pin centres                x = 8.652 + 1.248 ``p`` um, y = 0.048 um
-   Supply straps on M9               53 of each net, y from 2.12 to 144.76 um
+   Die, width by height              265.14 by 132.57 um (35,149.6 um2)
+   Core                              (2.16, 2.16) to (262.98, 130.41) um
+   Signal pin centres                x = 6.972 + 1.152 ``p`` um, y = 0.048 um
+   Supply straps on M9               48 ``VDD``, 49 ``VSS``, y from 2.12 to 130.45 um
    First ``VSS`` and ``VDD`` straps  centred at x = 3.16 and 5.86 um
-   LEF obstruction, M1 to M9         (2.16, 0) to (287.28, 144.779) um
-   South-west bump                   (19.72, 23.44) um
+   LEF obstruction, M1 to M7         (0, 0) to (265.14, 132.57) um
+   LEF obstruction, M8 and M9        (1.18, 0) to (263.96, 130.45) um
+   South-west bump                   (32.57, 16.285) um
    ================================  ========================================
 
-The die of run ``route-2`` is 4.32 um short of 2:1, and its area is over
-the 40,000 um2 of the specification's limits. Both are to change with the
-next outline.
+The die of run ``route-4`` is 2:1 (265.14 um against twice 132.57 um), and
+its area is within the 40,000 um2 of the specification's limits.
 
 Power
 -----
 
 The macro has one supply, ``VDD`` at 0.7 V nominal, and ground ``VSS``.
-Both are brought out as vertical M9 straps, 0.8 um wide on a 5.4 um pitch
-for each net, with the two nets 2.7 um apart. The M1 and M2 rails reach the
-M9 straps through stacked vias, and M8 straps over the memories join their
-supply pins to M9. The LEF gives the M9 straps as the ``VDD`` and ``VSS``
-pins. The Liberty views list ``VDD`` and ``VSS`` as plain input pins
-without timing rather than as supply pins, so a netlist for timing may leave
-them open.
+Both are brought out as vertical M9 straps, 1.2 um wide on a 5.4 um pitch
+for each net, with the two nets 2.7 um apart. Horizontal M8 straps, 0.4 um
+wide on a 1.62 um pitch, join every M9 strap that they cross. The M1 and M2
+rails reach the M9 straps through stacked vias, and 0.3 um M8 straps over
+the memories join their supply pins to M9 beside them. The LEF gives the M9
+straps as the ``VDD`` and ``VSS`` pins. The Liberty views list ``VDD`` and
+``VSS`` as plain input pins without timing rather than as supply pins, so a
+netlist for timing may leave them open.
 
-The macro is designed for a bump array of 16 um pads on a 50 um pitch, six
-columns by three rows, centred on the die. The bump in column ``c`` and row
-``r`` lies ``50 c`` um east and ``50 r`` um north of the south-west bump in
-the outline table. Each pad feeds the three M9 straps of its net under it,
-so each net is fed at 27 points. You must place the macro so that the
-chip's array falls on these positions, or recompute the drop with the
-chip's own positions.
+The macro is designed for a bump array of 16 um pads on a 50 um pitch, five
+columns by three rows (8 ``VDD`` and 7 ``VSS`` bumps), centred on the die.
+The bump in column ``c`` and row ``r`` lies ``50 c`` um east and ``50 r`` um
+north of the south-west bump in the outline table. Each pad feeds the M9
+straps of its net under it. That is three straps for every bump except the
+``VSS`` bump in column 4 of row 1, which covers two, so ``VDD`` is fed at 24
+points and ``VSS`` at 20. You must place the macro so that the chip's
+array falls on these positions, or recompute the drop with the chip's own
+positions.
 
 .. table:: Bump nets (column ``c`` from west, row ``r`` from south)
 
-   ==========  ======  ======  ======  ======  ======  ======
-   r \\ c      0       1       2       3       4       5
-   ==========  ======  ======  ======  ======  ======  ======
-   2           VDD     VSS     VDD     VSS     VDD     VSS
-   1           VSS     VDD     VSS     VDD     VSS     VDD
-   0           VDD     VSS     VDD     VSS     VDD     VSS
-   ==========  ======  ======  ======  ======  ======  ======
+   ==========  ======  ======  ======  ======  ======
+   r \\ c      0       1       2       3       4
+   ==========  ======  ======  ======  ======  ======
+   2           VDD     VSS     VDD     VSS     VDD
+   1           VSS     VDD     VSS     VDD     VSS
+   0           VDD     VSS     VDD     VSS     VDD
+   ==========  ======  ======  ======  ======  ======
 
 The specification's static drop limit is 3% of the supply (21 mV) on each
 rail, from these bumps to the cells and memories, at the power on the
 workload with each memory taken at 2 mW. The chip's static drop limit at
 the cells covers the package and the chip's grid down to the bumps as well,
 so when the macro meets its limit the chip keeps its own limit less 3% for
-that part (2%, or 14 mV, under a 5% limit). In run ``signoff-4`` the macro
-alone dropped 10.14% (71 mV) on ``VDD`` and 7.03% (49.2 mV) on ``VSS``,
-worst under ``u_ibuf`` at (6.34, 31.2) um. It is over its own limit, and no
-share is left to the chip until the grid is changed.
+that part (2%, or 14 mV, under a 5% limit). In run ``signoff-5`` the macro
+alone dropped 2.11% (14.8 mV) on ``VDD`` and 2.33% (16.3 mV) on ``VSS``,
+both worst under ``u_ibuf`` at (6.34, 31.2) um, so it meets its own limit.
 
 Clocks
 ------
@@ -124,17 +127,17 @@ edge at a ``BUFx4_ASAP7_75t_R`` that drives the pin. The models state the
 earliest and latest register clock arrival from the pin itself (Liberty
 ``min_clock_tree_path`` and ``max_clock_tree_path``).
 
-.. table:: Clocks (insertion delay of run signoff-4, model range of run route-2)
+.. table:: Clocks (insertion delay of run signoff-5, model range of run route-4)
 
    ============  ===================  ==============  ==========================  ==============  ==============
    Clock         Period, functional   Period, shift   Insertion delay SS/TT/FF    Model, SS       Model, FF
    ============  ===================  ==============  ==========================  ==============  ==============
-   ``clk_core``  891 ps (1.122 GHz)   10 ns           297 / 219 / 175 ps          239 to 304 ps   144 to 188 ps
-   ``clk_reg``   10 ns                10 ns           110 / 81 / 64 ps            89 to 98 ps     54 to 60 ps
+   ``clk_core``  891 ps (1.122 GHz)   10 ns           271 / 202 / 162 ps          188 to 278 ps   116 to 179 ps
+   ``clk_reg``   10 ns                10 ns           110 / 81 / 64 ps            90 to 100 ps    55 to 61 ps
    ============  ===================  ==============  ==========================  ==============  ==============
 
-In run ``signoff-4`` the clock skew was 54 ps and the registers on port
-paths lay within 24 ps of the mean arrival. The memories are clocked ahead
+In run ``signoff-5`` the clock skew was 80.8 ps and the registers on port
+paths lay within 41.5 ps of the mean arrival. The memories are clocked ahead
 of their own read and write registers, as the specification, section Clock
 tree, describes.
 
@@ -184,36 +187,37 @@ the scan ports get 40% of their clock's period (356.4 ps for ``scan_in`` and
 Every budget counts from the mean clock arrival at the macro's registers.
 When you time the macro as a black box, add the insertion delay of the
 corner to each input delay and subtract it from each output delay, for
-example 320 + 297 = 617 ps for the maximum input delay of ``obj_*`` at SS.
+example 320 + 271 = 591 ps for the maximum input delay of ``obj_*`` at SS.
 Propagate the clocks. With ideal clocks OpenSTA adds the model's clock tree
 delay to the macro's setup and hold checks once more and takes it off its
 output arcs, so the port slacks come out wrong by about that delay.
 
-Timed that way, the models of run ``route-2`` are within 14 ps of the flat
-timing of run ``signoff-4`` on the output ports, but optimistic on the input
-ports, because they were written without the 5% on-chip variation.
+Timed that way, the models of run ``route-4`` are within 13 ps of the flat
+timing of run ``signoff-5`` on the output ports, but optimistic on the input
+ports by up to 24.1 ps at SS and 14.5 ps at FF.
 
-.. table:: Worst input port slack, model of run route-2 against flat run signoff-4 (ps)
+.. table:: Worst input port slack, model of run route-4 against flat run signoff-5 (ps)
 
    ============  =====  ==========  ==========  ==========  ==========
    Ports         Check  SS model    SS flat     FF model    FF flat
    ============  =====  ==========  ==========  ==========  ==========
-   ``obj_*``     setup  362.1       322.1       462.2       437.3
-   ``obj_*``     hold   104.0       61.4        38.0        16.7
-   ``reg_*`` in  setup  4442.3      4407.1      4684.6      4664.4
-   ``reg_*`` in  hold   53.9        35.6        17.9        8.8
+   ``obj_*``     setup  320.7       301.4       443.4       428.9
+   ``obj_*``     hold   91.8        67.7        32.3        21.2
+   ``reg_*`` in  setup  4512.1      4503.5      4712.7      4705.3
+   ``reg_*`` in  hold   46.7        36.3        15.0        10.0
    ============  =====  ==========  ==========  ==========  ==========
 
-Until the models hold the variation, time the port paths flat with
-``sac.v``, ``sac.spef`` and ``sac_func.sdc``, or keep 45 ps at SS and 25 ps
-at FF of extra setup and hold margin on the macro's input pins.
+Until the models agree with the flat timing on the input ports, time the
+port paths flat with ``sac.v``, ``sac.spef`` and ``sac_func.sdc``, or keep
+25 ps at SS and 15 ps at FF of extra setup and hold margin on the macro's
+input pins.
 
 Test
 ----
 
 Scan is full. With ``scan_en`` high every flop shifts and every clock gate
 is open, because ``scan_en`` is the test enable of each gate. In run
-``route-2`` it reaches all 8,043 scan enable pins (8,033 flops and 10 clock
+``route-4`` it reaches all 7,964 scan enable pins (7,954 flops and 10 clock
 gates) through buffers and none inverted. In the shift mode both clocks run
 at 10 ns (100 MHz) and the scan ports get 4 ns. Hold ``scan_en`` stable for
 one shift period around each change, because neither mode's sign-off times
@@ -225,24 +229,25 @@ length is odd. Each chain is ordered to start and end near its scan pins
 on the south edge, and none ends on a synchronizer's first stage. The chains are
 stitched by location, so their lengths change with each run.
 
-.. table:: Scan chains of run route-2
+.. table:: Scan chains of run route-4
 
    =====  ============  =====  =========================
    Chain  Clock         Flops  ``scan_out`` against ``scan_in``
    =====  ============  =====  =========================
-   0      ``clk_core``  993    inverted
-   1      ``clk_core``  993    inverted
-   2      ``clk_core``  993    inverted
-   3      ``clk_core``  994    same
-   4      ``clk_core``  993    inverted
-   5      ``clk_core``  993    inverted
-   6      ``clk_core``  993    inverted
-   7      ``clk_core``  994    same
+   0      ``clk_core``  983    inverted
+   1      ``clk_core``  983    inverted
+   2      ``clk_core``  984    same
+   3      ``clk_core``  983    inverted
+   4      ``clk_core``  983    inverted
+   5      ``clk_core``  984    same
+   6      ``clk_core``  983    inverted
+   7      ``clk_core``  984    same
    8      ``clk_reg``   87     inverted
    =====  ============  =====  =========================
 
-A flush in simulation of the final netlist of run ``route-2`` shifted
-4,970 bits through every chain and found no mismatch at any output.
+A flush in simulation of the final netlist of run ``route-4`` shifted
+4,920 bits through all nine chains (7,954 flops) and found no mismatch at
+any output.
 
 Memory timing views
 -------------------
@@ -265,40 +270,45 @@ following rests on it and is therefore an estimate:
 Power on the workload
 ---------------------
 
-Run ``signoff-4`` computed the power in the functional mode at TT with the
+Run ``signoff-5`` computed the power in the functional mode at TT with the
 activity of the bench's workload, over its stream window of 6.01 us
 (19,544 to 25,554 ns of the simulation).
 
-.. table:: Power on the workload (run signoff-4)
+.. table:: Power on the workload (run signoff-5)
 
    ===================================  ========
    Part                                 mW
    ===================================  ========
-   Total                                48.1
-   Clock network                        10.1
+   Total                                47.1
+   Clock network                        9.8
    Registers                            12.3
-   Combinational logic                  11.5
+   Combinational logic                  10.7
    Memories (4.2 from their views
    and 2 added for each of the five)    14.2
-   Leakage, included above              0.75
+   Leakage, included above              0.76
    ===================================  ========
 
-This is 289 nJ over the window. The static drop above was computed at this
+This is 283 nJ over the window. The static drop above was computed at this
 power.
 
 What was run and what was not
 -----------------------------
 
-The whole sign-off run ``signoff-4`` on run ``route-2`` ended SIGNOFF OPEN
-with 24 checks passed and four open: the static drop above, two clock-gate
-enables at 0.327 ns against the 0.32 ns slew limit at SS, 489 registers that
-the RTL proof has not shown equal to the RTL, and two M4 spacing violations
-where memories are stacked edge to edge. The DRC deck ran on 87 of the 435
-windows of the die. ASAP7 has no LVS deck, so the LVS check traces the
-metal to the cells' pins and extracts no device. The drop is static only.
+The whole sign-off run ``signoff-5`` on run ``route-4`` ended SIGNOFF FAIL
+(not signed off) with 23 checks passed, four failed (rtl, routing, ir, drc)
+and one open (electrical). The RTL proof, the routing check and the static
+drop check failed only because their open items had nothing left to cover,
+and those items have since been removed. The DRC check found 8 M9
+minimum-area markers at the core's south edge, where added M8 to M9 cuts lie
+past the end of an M9 strap. The electrical check is open on the slew of 49
+pins over the 0.32 ns limit at SS (109 at FF, worst 0.334 ns at SS), all in
+the write path of ``u_bank0``, where one ``BUFx24`` drives 152 pins. The DRC
+deck ran on 76 of the 378 windows of the die. ASAP7 has no LVS deck, so
+the LVS check traces the metal to the cells' pins and extracts no device.
+The drop is static only.
 
 The views check read the LEF, the GDS and both Liberty models of run
-``route-2`` in the functional mode. The netlist, the parasitics and the two
+``route-4`` in the functional mode. The netlist, the parasitics and the two
 modes' constraints of the views were not read back, no flat timing was run
 from the views, and the models were not compared with the flat timing in
 the shift mode, at TT or on the scan and reset ports.

@@ -269,6 +269,15 @@ The bench figures did not change (interval 280 cycles, latency 299, spread
 in 17 groups), SLVT share, utilization, softmax bound, four-state run and the
 scan flush of the final netlist.
 
+.. image:: pictures/route-4-small.png
+   :width: 600
+
+.. image:: pictures/route-4-wires-small.png
+   :width: 600
+
+The routed design of ``route-4``, cells by block, and with its wires and
+supply grid.
+
 Clock tree
 ----------
 
