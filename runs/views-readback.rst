@@ -206,3 +206,23 @@ check would move the output differences by the same amount the other way
 it must. The netlist and the parasitics were written again but not read
 back, the two modes' constraints were not written, and no views of a later
 run were made.
+
+Views of run route-4
+--------------------
+
+Run ``readback-3``: ``make views-check`` on the views that ``make views`` wrote
+from the final database of run ``route-4`` (flow of commit ``1fa690b``), with
+the flat timing of the whole sign-off run ``signoff-5``, at 2 threads. The die
+is now 2:1 and within the area goal, the obstructions cover the outline on M1
+to M7, and the GDS, the LEF and the fast model pass. One item still fails:
+
+.. code-block:: text
+
+   views_check: PASS lef aspect: width 265.140 um against twice the height 265.140 um, off by 0.000 um (at most 0.27 um)
+   views_check: PASS lef die area: 35149.6 um2 (at most 40000 um2)
+   views_check: PASS lef obstruction M1: 1 boxes within (0.000 0.000) (265.140 132.570), 0.0 um2 of the outline left open
+   FAIL lib SS obj_* hold: model 91.8 ps ..., flat 67.7 ps ..., difference +24.1 ps (at most 20)
+
+As in ``readback-2``, most of that difference comes from the flat
+constraints, which launch each input at the reference register's derated
+clock arrival. Which side should change was not settled.
