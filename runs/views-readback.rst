@@ -221,7 +221,7 @@ to M7, and the GDS, the LEF and the fast model pass. One item still fails:
    views_check: PASS lef aspect: width 265.140 um against twice the height 265.140 um, off by 0.000 um (at most 0.27 um)
    views_check: PASS lef die area: 35149.6 um2 (at most 40000 um2)
    views_check: PASS lef obstruction M1: 1 boxes within (0.000 0.000) (265.140 132.570), 0.0 um2 of the outline left open
-   FAIL lib SS obj_* hold: model 91.8 ps ..., flat 67.7 ps ..., difference +24.1 ps (at most 20)
+   views_check: FAIL lib SS obj_* hold: model 91.8 ps at obj_data[47], flat 67.7 ps at obj_data[47], difference +24.1 ps (at most 20)
 
 As in ``readback-2``, most of that difference comes from the flat
 constraints, which launch each input at the reference register's derated
