@@ -293,6 +293,23 @@ tree, which takes their load off the level-5 buffers but was not measured
 apart from the rest. Setup closed with 5 ps at SS, so the skew was not
 worked on further in this pass.
 
+CI
+--
+
+``make -j2 test`` now runs the function group beside synthesis and
+placement, and CI leaves out the setup repair after placement, which no
+landing check judges. On a clean clone of commit ``8574660`` with an empty
+home ``.ci/run`` passed in 35.5 minutes on an otherwise idle machine (37
+before). The flow's steps, in seconds:
+
+.. code-block:: text
+
+   3_3_place_gp                     586
+   3_4_place_resized                175
+
+Global placement is the largest part, and it is not cut. The aim of 20
+minutes is not met.
+
 Open after this pass
 --------------------
 
@@ -304,6 +321,7 @@ Open after this pass
   ``cfbd1c1``, not yet rebuilt.
 - The change stage's path that edits and reroutes has still not run to its
   end.
+- CI takes 35.5 minutes against the aim of 20.
 - The scan chains are stitched before placement and 3,176 links cross clock
   leaves, which costs about 250 hold buffers (estimated).
 - ``route-4`` came from ``make final`` through detailed routing. The change
