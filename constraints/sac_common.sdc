@@ -20,6 +20,17 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [get_ports res_*]
 set_load 5 [get_ports {reg_ack reg_rdata[*] scan_out[*]}]
 
+# Fanout limit of the implementation
+# Cap every net at 64 loads in the implementation flow, so that repair splits
+# the enables of the wide registers into buffers placed among their loads.
+# Run route-4 had one buffer 13 um from the 152 enable pins of a bank's write
+# register, and the estimate of the flow's repair stayed under the 320 ps slew
+# limit while the extracted slew reached 334 ps at SS. Every net of 64 loads
+# or fewer had at most 253 ps there. Sign-off holds only the library limits.
+if {[info exists ::sac_flow]} {
+  set_max_fanout 64 [current_design]
+}
+
 # Reference points
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk_core]
