@@ -6,7 +6,8 @@ SIGNOFF ?= signoff
 BUILD ?= build
 NUM_CORES ?= 8
 
-.PHONY: all test signoff-function placed-checks early own-checks signoff routed-checks
+.PHONY: all test rtl-checks signoff-function placed-checks placed-vt-share placed-utilization placed-scan-flush \
+	early own-checks signoff routed-checks
 
 all: test
 
@@ -18,16 +19,26 @@ include flow/views.mk
 include scripts/views_check/views_check.mk
 
 # Run the landing checks
-# The function group and the flow are independent, so make -j2 runs them side
-# by side.
-test: model-test signoff-function placed-checks
+# The function group, the RTL checks and the flow are independent, and so are
+# the checks of the placed database, so make -j runs them side by side.
+test: model-test signoff-function rtl-checks placed-checks
 
-# Run the checks of the placed database in turn
-placed-checks: $(PLACED_ODB)
-	$(MAKE) early
-	$(MAKE) check-floorplan
-	$(MAKE) check-slices
-	$(MAKE) own-checks
+# Run the project's checks of the RTL
+rtl-checks:
+	$(MAKE) softmax-bound
+	$(MAKE) four-state
+
+# Run the checks of the placed database
+placed-checks: early check-floorplan check-slices placed-vt-share placed-utilization placed-scan-flush
+
+placed-vt-share: $(PLACED_ODB)
+	$(MAKE) vt-share ODB=$(PLACED_ODB)
+
+placed-utilization: $(PLACED_ODB)
+	$(MAKE) utilization ODB=$(PLACED_ODB)
+
+placed-scan-flush: $(PLACED_ODB)
+	$(MAKE) scan-flush-odb ODB=$(PLACED_ODB)
 
 # Run the function group of the sign-off command
 signoff-function:

@@ -6,6 +6,9 @@ SAC_RTL_DIR ?= $(CURDIR)/rtl
 SAC_RESULTS = $(SAC_BUILD)/results/asap7/sac/base
 # CI gives 0 to leave out the setup repair after placement.
 SAC_PLACE_REPAIR ?= 1
+# CI gives 0 to leave out the timing and routability passes of global
+# placement.
+SAC_PLACE_PASSES ?= 1
 SAC_REPORTS = $(SAC_BUILD)/reports/asap7/sac/base
 SAC_STAMPS = $(SAC_BUILD)/stamps
 PLACED_ODB = $(SAC_RESULTS)/3_place.odb
@@ -31,7 +34,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SAC_RTL_DIR=$(SAC_RTL_DIR) \
 	PLATFORM_TCL=$(CURDIR)/flow/platform.tcl
 ORFS_SYNTH = $(ORFS) "DONT_USE_CELLS=$(SAC_DONT_USE) SDF* ICG* *_ASAP7_75t_SL"
-ORFS_LAYOUT = $(ORFS) "DONT_USE_CELLS=$(SAC_DONT_USE)" SAC_PLACE_REPAIR=$(SAC_PLACE_REPAIR)
+ORFS_LAYOUT = $(ORFS) "DONT_USE_CELLS=$(SAC_DONT_USE)" SAC_PLACE_REPAIR=$(SAC_PLACE_REPAIR)$(if $(filter 0,$(SAC_PLACE_PASSES)), GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0)
 
 # Stage inputs
 SAC_RTL = $(sort $(wildcard $(SAC_RTL_DIR)/*.sv))
