@@ -57,8 +57,11 @@ own-checks: $(PLACED_ODB)
 	$(MAKE) scan-flush-odb ODB=$(PLACED_ODB)
 
 # Rebuild the macro to GDS and sign it off
-# Every check runs, and the target fails if any of them failed.
+# The views are written first, because the sign-off run holds them to the
+# committed ones. Every check runs, and the target fails if any of them
+# failed.
 signoff: $(FINAL_ODB) $(FINAL_GDS)
+	$(MAKE) views
 	status=0; \
 	$(SIGNOFF) run signoff/sac.toml -j $(NUM_CORES) --out $(BUILD)/signoff/sac || status=1; \
 	$(MAKE) routed-checks || status=1; \

@@ -8,11 +8,14 @@ FINAL_GDS ?= $(SAC_RESULTS)/6_final.gds
 SAC_VIEWS ?= $(SAC_BUILD)/views
 SAC_VIEWS_WORK ?= $(SAC_BUILD)
 SAC_VIEWS_THREADS ?= 4
+# Run named in the views' first lines: the run of the committed views in
+# views/, which a rebuild must equal.
+SAC_VIEW_RUN ?= route-5
 SAC_VIEW_FILES = $(addprefix $(SAC_VIEWS)/,sac.gds sac.lef sac.v sac.spef sac_slow.lib sac_fast.lib sac_func.sdc sac_shift.sdc)
 
 # Session in the flow's environment
 # The flow's settings give each corner's libraries and the extraction rules.
-SAC_VIEW_SESSION = SAC_VIEWS=$(SAC_VIEWS) SAC_VIEW_ODB=$(FINAL_ODB) \
+SAC_VIEW_SESSION = SAC_VIEWS=$(SAC_VIEWS) SAC_VIEW_ODB=$(FINAL_ODB) SAC_VIEW_RUN=$(SAC_VIEW_RUN) \
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_HOME=$(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \

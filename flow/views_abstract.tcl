@@ -36,7 +36,8 @@ set channel [open $abstract.raw]
 set lines [split [string trimright [read $channel] \n] \n]
 close $channel
 set output [list "# sac abstract, written by write_abstract_lef -bloat_occupied_layers and" \
-  "# flow/views_abstract.tcl, which widens the obstructions on $signal_layers to the die"]
+  "# flow/views_abstract.tcl, which widens the obstructions on $signal_layers to the die," \
+  "# from the final database of run $::env(SAC_VIEW_RUN)"]
 set in_obstruction 0
 set widened {}
 set skip 0

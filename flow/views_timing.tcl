@@ -177,7 +177,8 @@ if {$derate ne ""} {
   lassign $::env(SAC_VIEW_MEMORY_DERATE) memory_early memory_late
   set generator "write_timing_model in flow/views_timing.tcl, setup and hold constraints\
     from a second model on libraries with delays derated by $early and $late (memories\
-    $memory_early and $memory_late), nets not derated"
+    $memory_early and $memory_late), nets not derated, from the final database of run\
+    $::env(SAC_VIEW_RUN)"
   set output [list "/* sac timing model, $generator */"]
   set table ""
   set replaced 0
