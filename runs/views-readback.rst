@@ -226,3 +226,56 @@ to M7, and the GDS, the LEF and the fast model pass. One item still fails:
 As in ``readback-2``, most of that difference comes from the flat
 constraints, which launch each input at the reference register's derated
 clock arrival. Which side should change was not settled.
+
+Run readback-4, budgets from the derated reference arrival
+------------------------------------------------------------
+
+A flat report of ``route-4`` at SS showed how the sign-off timing places the
+port budgets. With ``-reference_pin``, OpenSTA launches an input and
+captures an output at the reference register's clock arrival of the same
+analysis: the latest for setup paths and the earliest for hold paths. For
+``clk_core`` that is 290.6 ps and 251.9 ps around the 271.2 ps mean that
+the check used to add, so the check gave the model about 19 ps more input
+slack than the flat timing on both checks, and about 19 ps less on the
+outputs. The earlier reading, that a like-for-like check would move the
+outputs further off, assumed the early arrival for output setup and was
+wrong.
+
+``make views-check`` now times the netlist, the parasitics and the
+functional constraints of the views flat, in the flow's environment with
+each corner's libraries (``scripts/views_check/views_flat.tcl``). That
+session measures the earliest and latest clock arrival at the sign-off
+run's reference registers, and the black-box timing adds the latest to the
+setup budgets and the earliest to the hold budgets. The session's own port
+slacks are held to the sign-off run's as well, so the netlist, SPEF and SDC
+views are now read back too. Run ``readback-4`` on the views of ``route-4``
+and the flat timing of ``signoff-5`` (2 threads) passed every item:
+
+.. code-block:: text
+
+   views_check: flat views SS clk_core arrival 251.9 to 290.6 ps at u_config/bias1[166]$_SDFFE_PP0P_/CLK
+   views_check: flat views SS clk_reg arrival 102.7 to 117.8 ps at u_regport/request_data[7]$_DFFE_PP_/CLK
+   views_check: PASS lib SS obj_* hold: model 72.5 ps at obj_data[47], flat 67.7 ps at obj_data[47], difference +4.8 ps (at most 20)
+   views_check: PASS lib SS views obj_* hold: flat views 67.8 ps at obj_data[47], flat 67.7 ps at obj_data[47], difference +0.1 ps (at most 20)
+   views_check: lib SS PASSED
+   views_check: lib FF PASSED
+
+.. table:: Worst port slack, model and flat views of route-4 against flat run signoff-5 (ps)
+
+   ==========  =====  ========  ==========  =======  ========  ==========  =======
+   Ports       Check  SS model  SS views    SS flat  FF model  FF views    FF flat
+   ==========  =====  ========  ==========  =======  ========  ==========  =======
+   obj_*       setup  301.3     301.5       301.4    432.2     428.9       428.9
+   obj_*       hold   72.5      67.8        67.7     21.2      21.1        21.2
+   res_*       setup  278.8     270.1       270.3    376.1     374.9       374.9
+   res_*       hold   105.3     98.6        98.6     53.3      47.2        47.1
+   reg_* in    setup  4504.6    4503.5      4503.5   4708.4    4705.4      4705.3
+   reg_* in    hold   39.1      36.3        36.3     10.8      9.9         10.0
+   reg_* out   setup  4776.2    4768.9      4768.9   4878.7    4876.0      4876.1
+   reg_* out   hold   101.4     97.6        97.6     48.3      45.7        45.7
+   ==========  =====  ========  ==========  =======  ========  ==========  =======
+
+The model is at most 8.5 ps optimistic (``res_*`` setup at SS), against the
+20 ps that the check allows. The flat views agree with the sign-off run
+within 0.2 ps. The shift mode's constraints view and the scan and reset
+ports were not timed from the views.

@@ -17,12 +17,12 @@ proc stop {message} {
 }
 
 set corner [expr {[info exists ::env(VIEWS_CORNER)] ? $::env(VIEWS_CORNER) : "?"}]
-foreach name {VIEWS_LIBERTY VIEWS_DRIVER_LIBERTY VIEWS_PORTS VIEWS_WRAPPER VIEWS_FLAT VIEWS_RESULT VIEWS_TOLERANCE_PS} {
+foreach name {VIEWS_LIBERTY VIEWS_DRIVER_LIBERTY VIEWS_PORTS VIEWS_WRAPPER VIEWS_FLAT VIEWS_FLAT_VIEWS VIEWS_RESULT VIEWS_TOLERANCE_PS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     stop "$name is not set"
   }
 }
-foreach file [list $::env(VIEWS_LIBERTY) $::env(VIEWS_DRIVER_LIBERTY) $::env(VIEWS_PORTS) $::env(VIEWS_WRAPPER) $::env(VIEWS_FLAT)] {
+foreach file [list $::env(VIEWS_LIBERTY) $::env(VIEWS_DRIVER_LIBERTY) $::env(VIEWS_PORTS) $::env(VIEWS_WRAPPER) $::env(VIEWS_FLAT) $::env(VIEWS_FLAT_VIEWS)] {
   if {![file isfile $file]} {
     stop "missing file $file"
   }
@@ -59,9 +59,23 @@ while {[gets $channel line] >= 0} {
   }
 }
 close $channel
+set arrival [dict create]
+set views_flat [dict create]
+set channel [open $::env(VIEWS_FLAT_VIEWS)]
+while {[gets $channel line] >= 0} {
+  set fields [split $line \t]
+  switch [lindex $fields 0] {
+    arrival {dict set arrival [lindex $fields 1] [lrange $fields 3 4]}
+    slack {dict set views_flat [lindex $fields 1] [lindex $fields 2] [lrange $fields 3 4]}
+  }
+}
+close $channel
 foreach clock {clk_core clk_reg} {
   if {![dict exists $mean $clock]} {
     stop "$::env(VIEWS_FLAT) gives no mean arrival of $clock"
+  }
+  if {![dict exists $arrival $clock]} {
+    stop "$::env(VIEWS_FLAT_VIEWS) gives no reference arrival of $clock"
   }
 }
 
@@ -86,13 +100,14 @@ read_verilog $::env(VIEWS_WRAPPER)
 link_design sac_top
 
 # Constrain the ports as the specification budgets them
-# Every budget counts from the mean clock arrival at the macro's registers,
-# so it moves by that arrival at the macro's clock pin. The clocks must be
-# propagated: with ideal clocks OpenSTA adds the model's clock tree delay to
-# every setup and hold check of the macro once more and takes it off every
-# output arc, although the model's arcs already hold it.
-set core_mean [dict get $mean clk_core]
-set reg_mean [dict get $mean clk_reg]
+# Every budget counts from the reference register's clock arrival, so it
+# moves by that arrival at the macro's clock pin: the latest for the setup
+# paths and the earliest for the hold paths, as the flat timing derates it.
+# The clocks must be propagated: with ideal clocks OpenSTA adds the model's
+# clock tree delay to every setup and hold check of the macro once more and
+# takes it off every output arc, although the model's arcs already hold it.
+lassign [dict get $arrival clk_core] core_early core_late
+lassign [dict get $arrival clk_reg] reg_early reg_late
 create_clock -name clk_core -period 891 [get_ports clk_core]
 create_clock -name clk_reg -period 10000 [get_ports clk_reg]
 set_propagated_clock [all_clocks]
@@ -108,17 +123,17 @@ set_load 10 [get_ports res_*]
 set_load 5 [get_ports {reg_ack reg_rdata[*] scan_out[*]}]
 
 set object_ports [get_ports {obj_valid obj_start obj_end obj_tag[*] obj_data[*]}]
-set_input_delay -clock clk_core -max [expr {320 + $core_mean}] $object_ports
-set_input_delay -clock clk_core -min [expr {0 + $core_mean}] $object_ports
+set_input_delay -clock clk_core -max [expr {320 + $core_late}] $object_ports
+set_input_delay -clock clk_core -min [expr {0 + $core_early}] $object_ports
 set result_ports [get_ports {res_valid res_error res_tag[*] res_score[*] res_trig[*]}]
-set_output_delay -clock clk_core -max [expr {400 - $core_mean}] $result_ports
-set_output_delay -clock clk_core -min [expr {0 - $core_mean}] $result_ports
+set_output_delay -clock clk_core -max [expr {400 - $core_late}] $result_ports
+set_output_delay -clock clk_core -min [expr {0 - $core_early}] $result_ports
 set request_ports [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
-set_input_delay -clock clk_reg -max [expr {5000 + $reg_mean}] $request_ports
-set_input_delay -clock clk_reg -min [expr {0 + $reg_mean}] $request_ports
+set_input_delay -clock clk_reg -max [expr {5000 + $reg_late}] $request_ports
+set_input_delay -clock clk_reg -min [expr {0 + $reg_early}] $request_ports
 set response_ports [get_ports {reg_ack reg_rdata[*]}]
-set_output_delay -clock clk_reg -max [expr {5000 - $reg_mean}] $response_ports
-set_output_delay -clock clk_reg -min [expr {0 - $reg_mean}] $response_ports
+set_output_delay -clock clk_reg -max [expr {5000 - $reg_late}] $response_ports
+set_output_delay -clock clk_reg -min [expr {0 - $reg_early}] $response_ports
 
 # Check the mean arrival against the model's clock tree
 # The model gives only the earliest and latest register clock arrival from
@@ -136,10 +151,10 @@ foreach clock {clk_core clk_reg} {
   }
   lassign $internal tree_early tree_late
   lassign $total early late
-  set arrival [dict get $mean $clock]
-  result "$clock tree" {$arrival >= $early - $tolerance && $arrival <= $late + $tolerance} \
+  set mean_arrival [dict get $mean $clock]
+  result "$clock tree" {$mean_arrival >= $early - $tolerance && $mean_arrival <= $late + $tolerance} \
     "model $tree_early to $tree_late ps from the pin to the registers, $early to $late ps with the pin's driver,\
-     flat mean arrival $arrival ps (within $tolerance ps)"
+     flat mean arrival $mean_arrival ps (within $tolerance ps)"
 }
 
 # Find the worst slack of each port
@@ -208,6 +223,18 @@ foreach group {"obj_*" "res_*" "reg_* in" "reg_* out"} {
     result "$group $check" {$slack >= 0 && abs($difference) <= $tolerance} \
       "model [format %.1f $slack] ps at $where, flat $flat_slack ps at $flat_where, difference\
        [format %+.1f $difference] ps (at most $tolerance)"
+
+    # Hold the flat timing of the netlist, parasitics and constraints views
+    # to the sign-off run's as well
+    if {![dict exists $views_flat $group $check]} {
+      result "views $group $check" 0 "no flat figure of the views"
+      continue
+    }
+    lassign [dict get $views_flat $group $check] views_slack views_where
+    set views_difference [expr {$views_slack - $flat_slack}]
+    result "views $group $check" {$views_slack >= 0 && abs($views_difference) <= $tolerance} \
+      "flat views $views_slack ps at $views_where, flat $flat_slack ps at $flat_where, difference\
+       [format %+.1f $views_difference] ps (at most $tolerance)"
   }
 }
 close $table

@@ -70,14 +70,33 @@ views-check-gds:
 		| tee $(VIEWS_CHECK_BUILD)/gds_check.log
 
 # Time one corner's model as a black box in OpenSTA
+# The netlist, parasitics and functional constraints of the views are first
+# timed flat in the flow's environment, which names each corner's
+# libraries. That session measures the reference registers' clock arrivals
+# that the model's port budgets count from.
+VIEWS_SAC_BUILD ?= $(VIEWS_CHECK_ROOT)/build/sac
+VIEWS_LIB_CORNER_SS = slow
+VIEWS_LIB_CORNER_FF = fast
 views-check-lib:
 	@test -n "$(VIEWS_CORNER)" || { echo "views_check: FAIL lib: views-check-lib needs VIEWS_CORNER=SS or FF"; exit 1; }
 	set -o pipefail; $(PYTHON) $(VIEWS_CHECK_SCRIPTS)/flat_slacks.py \
 		--facts $(VIEWS_SIGNOFF)/timing/func/$(VIEWS_CORNER)/sta.tsv --ports $(VIEWS_CHECK_BUILD)/ports.tsv \
 		--out $(VIEWS_CHECK_BUILD)/flat_$(VIEWS_CORNER).tsv 2>&1 | tee $(VIEWS_CHECK_BUILD)/lib_$(VIEWS_CORNER).log
+	VIEWS_CORNER=$(VIEWS_CORNER) VIEWS_LIB_CORNER=$(VIEWS_LIB_CORNER_$(VIEWS_CORNER)) VIEWS_DIR=$(VIEWS_DIR) \
+	VIEWS_FLAT=$(VIEWS_CHECK_BUILD)/flat_$(VIEWS_CORNER).tsv VIEWS_PORTS=$(VIEWS_CHECK_BUILD)/ports.tsv \
+	VIEWS_OUT=$(VIEWS_CHECK_BUILD)/flat_views_$(VIEWS_CORNER).tsv \
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+		DESIGN_CONFIG=$(VIEWS_CHECK_ROOT)/flow/config.mk WORK_HOME=$(VIEWS_CHECK_BUILD)/flow \
+		SAC_BUILD=$(VIEWS_SAC_BUILD) PLATFORM_TCL=$(VIEWS_CHECK_ROOT)/flow/platform.tcl \
+		NUM_CORES=$(VIEWS_CHECK_THREADS) run RUN_SCRIPT=$(VIEWS_CHECK_SCRIPTS)/views_flat.tcl \
+		RUN_LOG_NAME_STEM=views_flat_$(VIEWS_CORNER) >> $(VIEWS_CHECK_BUILD)/lib_$(VIEWS_CORNER).log 2>&1
+	@grep "^views_check: .*flat views" $(VIEWS_CHECK_BUILD)/lib_$(VIEWS_CORNER).log
+	@test -s $(VIEWS_CHECK_BUILD)/flat_views_$(VIEWS_CORNER).tsv || \
+	  { echo "views_check: FAIL lib $(VIEWS_CORNER): the flat session of the views wrote no figures"; exit 1; }
 	set -o pipefail; VIEWS_CORNER=$(VIEWS_CORNER) VIEWS_LIBERTY=$(VIEWS_DIR)/sac_$(VIEWS_MODEL_$(VIEWS_CORNER)).lib \
 	VIEWS_DRIVER_LIBERTY=$(VIEWS_DRIVER_LIB_$(VIEWS_CORNER)) VIEWS_PORTS=$(VIEWS_CHECK_BUILD)/ports.tsv \
 	VIEWS_WRAPPER=$(VIEWS_CHECK_BUILD)/sac_top.v VIEWS_FLAT=$(VIEWS_CHECK_BUILD)/flat_$(VIEWS_CORNER).tsv \
+	VIEWS_FLAT_VIEWS=$(VIEWS_CHECK_BUILD)/flat_views_$(VIEWS_CORNER).tsv \
 	VIEWS_RESULT=$(VIEWS_CHECK_BUILD)/lib_$(VIEWS_CORNER).tsv VIEWS_TOLERANCE_PS=$(VIEWS_TOLERANCE_PS) \
 	$(STA) -no_init -no_splash -threads $(VIEWS_CHECK_THREADS) -exit $(VIEWS_CHECK_SCRIPTS)/lib_check.tcl 2>&1 \
 		| tee -a $(VIEWS_CHECK_BUILD)/lib_$(VIEWS_CORNER).log
