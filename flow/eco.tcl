@@ -5,12 +5,14 @@
 # repairs what detailed routing left:
 # - setup and hold misses (slack below SAC_ECO_SETUP_MARGIN and
 #   SAC_ECO_HOLD_MARGIN, in ps, 0 by default): repair_timing at both
-#   corners, then only the new and resized cells are legalised;
+#   corners, setup with threshold-flavour swaps first, then only the new and
+#   resized cells are legalised;
 # - with SAC_ECO_DRC=1, the nets named in the detailed router's report.
-# Then every signal net is routed again from the updated guides, fill cells
-# go back in, and the result is written as 5_4_eco.odb. With nothing to
-# repair, the database is written unchanged. Every figure before and after
-# goes to the log.
+# A change of flavour swaps alone is applied to the routed database and keeps
+# every wire. After any other change every signal net is routed again from
+# the updated guides and fill cells go back in. The result is written as
+# 5_4_eco.odb, unchanged when there is nothing to repair. Every figure before
+# and after goes to the log.
 #
 # Incremental detailed routing did not serve: in run route-2, with eight hold
 # buffers added and the wires of their 16 nets destroyed, detailed_route
@@ -133,8 +135,20 @@ global_route -start_incremental
 if {$hold_miss} {
   repair_timing -hold -hold_margin $eco_margin_hold -verbose
 }
+# Try threshold-flavour swaps alone before any other setup move
+# A swap keeps every wire, and any other move reroutes every signal net.
 if {$setup_miss} {
-  repair_timing -setup -setup_margin $eco_margin_setup -verbose
+  repair_timing -setup -setup_margin $eco_margin_setup -sequence vt_swap -skip_last_gasp -verbose
+  set setup_left 0
+  foreach corner $::env(CORNERS) {
+    if {[sta::worst_slack -corner $corner -max] < $eco_margin_setup} {
+      set setup_left 1
+    }
+  }
+  puts "ECO: setup below $eco_margin_setup ps after flavour swaps: $setup_left"
+  if {$setup_left} {
+    repair_timing -setup -setup_margin $eco_margin_setup -verbose
+  }
 }
 
 # Legalise the new and resized cells only
