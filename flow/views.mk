@@ -10,7 +10,7 @@ SAC_VIEWS_WORK ?= $(SAC_BUILD)
 SAC_VIEWS_THREADS ?= 4
 # Run named in the views' first lines: the run of the committed views in
 # views/, which a rebuild must equal.
-SAC_VIEW_RUN ?= route-5
+SAC_VIEW_RUN ?= route-6
 SAC_VIEW_FILES = $(addprefix $(SAC_VIEWS)/,sac.gds sac.lef sac.v sac.spef sac_slow.lib sac_fast.lib sac_func.sdc sac_shift.sdc)
 
 # Session in the flow's environment
