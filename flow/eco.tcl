@@ -4,7 +4,7 @@
 # extracts it with the platform's extraction rules at both corners and
 # repairs what detailed routing left:
 # - setup and hold misses (slack below SAC_ECO_SETUP_MARGIN and
-#   SAC_ECO_HOLD_MARGIN, in ps, 0 by default): repair_timing at both
+#   SAC_ECO_HOLD_MARGIN, in ps, 5 and 0 by default): repair_timing at both
 #   corners, setup with threshold-flavour swaps first, then only the new and
 #   resized cells are legalised;
 # - with SAC_ECO_DRC=1, the nets named in the detailed router's report.
@@ -30,7 +30,10 @@ load_design $::env(SAC_ECO_INPUT) 5_1_grt.sdc
 set_thread_count $::env(NUM_CORES)
 
 set block [ord::get_db_block]
-set eco_margin_setup [expr {[info exists ::env(SAC_ECO_SETUP_MARGIN)] ? $::env(SAC_ECO_SETUP_MARGIN) : 0}]
+# Aim 5 ps above zero setup slack at SS
+# Run eco-5 stopped at zero and left 0.036 ps at sign-off, so any later
+# change to the flow would have needed its own repair.
+set eco_margin_setup [expr {[info exists ::env(SAC_ECO_SETUP_MARGIN)] ? $::env(SAC_ECO_SETUP_MARGIN) : 5}]
 set eco_margin_hold [expr {[info exists ::env(SAC_ECO_HOLD_MARGIN)] ? $::env(SAC_ECO_HOLD_MARGIN) : 0}]
 
 # Constraints with the built tree
@@ -136,16 +139,17 @@ if {$hold_miss} {
   repair_timing -hold -hold_margin $eco_margin_hold -verbose
 }
 # Try threshold-flavour swaps alone before any other setup move
-# A swap keeps every wire, and any other move reroutes every signal net.
+# A swap keeps every wire, and any other move reroutes every signal net, so
+# swaps that reach zero slack but not the margin are kept as they are.
 if {$setup_miss} {
   repair_timing -setup -setup_margin $eco_margin_setup -sequence vt_swap -skip_last_gasp -verbose
   set setup_left 0
   foreach corner $::env(CORNERS) {
-    if {[sta::worst_slack -corner $corner -max] < $eco_margin_setup} {
+    if {[sta::worst_slack -corner $corner -max] < 0} {
       set setup_left 1
     }
   }
-  puts "ECO: setup below $eco_margin_setup ps after flavour swaps: $setup_left"
+  puts "ECO: setup below 0 ps after flavour swaps: $setup_left"
   if {$setup_left} {
     repair_timing -setup -setup_margin $eco_margin_setup -verbose
   }
