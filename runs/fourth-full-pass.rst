@@ -158,3 +158,6 @@ What was not done or not checked
 - The DRC deck judged 76 of the 378 windows; the others were not drawn.
 - Setup at SS closes with 0.036 ps to spare, so any later change to the
   flow needs its own sign-off run.
+- The build folder of this pass, with its databases, views and layout
+  pictures, was lost with its machine before the views were committed, so
+  the fifth pass rebuilds the macro from an empty build folder.

@@ -42,6 +42,12 @@ Records of the runs that decided something are beside this table.
    route-3    5045e3f     detailed, failed  not read    not read    not read  0         stop   not read     third-full-pass
    route-4    5045e3f     detailed route    not read    not read    not read  0         0      not read     third-full-pass
    eco-4      5045e3f     change (swaps)    -6.47       not read    +5.48     0         0      17,965       third-full-pass
+   synth-5    5045e3f     synthesis         not timed   not timed   no tree   no route  none   16,367       fourth-full-pass
+   place-11   5045e3f     detailed place    -0.45       -0.94       no tree   no route  none   not read     fourth-full-pass
+   cts-12     5045e3f     clock tree        -0.23       -0.23       not read  no route  none   not read     fourth-full-pass
+   grt-6      5045e3f     global route      -3.73       -17.03      not read  0         none   not read     fourth-full-pass
+   route-5    5045e3f     detailed route    not read    not read    not read  0         0      not read     fourth-full-pass
+   eco-5      5045e3f     change (swaps)    +0.04       0           +22.58    0         0      not read     fourth-full-pass
    =========  ==========  ================  ==========  ==========  ========  ========  =====  ===========  =================================
 
 Area is the flow's design area (standard cells and macros); for ``eco-3``
