@@ -7,9 +7,12 @@ it from its Liberty views or flat from its netlist and parasitics. The ports
 and their protocols are in the interface specification, and this document
 gives what you need beyond them.
 
-The figures below come from the layout of run ``route-4`` after its change
-stage ``eco-4``, built by the flow at commit ``1fa690b``, and from the whole
-sign-off run ``signoff-5`` on it, and each names its run. Every figure that
+The figures below come from release 1.0 (``doc/release.rst``): the layout
+of run ``route-6`` after its change stage ``eco-6``, built by ``make
+signoff`` at commit ``1389993``, and the whole sign-off run ``signoff-7`` on
+it, unless a figure names another run. The outline, pins, grid, drop and
+scan chains of ``route-6`` equal those of ``route-4``, which was built from
+the same floorplan. Every figure that
 follows from the outline is in the table Outline of run route-4, and the
 other figures of a run are in the README with the run that made them.
 
@@ -17,7 +20,8 @@ Views
 -----
 
 ``make views`` writes the hand-off views of the last build into
-``build/sac/views/``.
+``build/sac/views/``. The LEF and both Liberty files of ``route-6`` are
+committed in ``views/``, and the sign-off run holds every rebuild to them.
 
 .. table:: Hand-off views
 
@@ -113,7 +117,7 @@ rail, from these bumps to the cells and memories, at the power on the
 workload with each memory taken at 2 mW. The chip's static drop limit at
 the cells covers the package and the chip's grid down to the bumps as well,
 so when the macro meets its limit the chip keeps its own limit less 3% for
-that part (2%, or 14 mV, under a 5% limit). In run ``signoff-5`` the macro
+that part (2%, or 14 mV, under a 5% limit). In run ``signoff-7`` the macro
 alone dropped 2.11% (14.8 mV) on ``VDD`` and 2.33% (16.3 mV) on ``VSS``,
 both worst under ``u_ibuf`` at (6.34, 31.2) um, so it meets its own limit.
 
@@ -127,17 +131,17 @@ edge at a ``BUFx4_ASAP7_75t_R`` that drives the pin. The models state the
 earliest and latest register clock arrival from the pin itself (Liberty
 ``min_clock_tree_path`` and ``max_clock_tree_path``).
 
-.. table:: Clocks (insertion delay of run signoff-5, model range of run route-4)
+.. table:: Clocks (insertion delay of run signoff-7, model range of run route-4)
 
    ============  ===================  ==============  ==========================  ==============  ==============
    Clock         Period, functional   Period, shift   Insertion delay SS/TT/FF    Model, SS       Model, FF
    ============  ===================  ==============  ==========================  ==============  ==============
-   ``clk_core``  891 ps (1.122 GHz)   10 ns           271 / 202 / 162 ps          188 to 278 ps   116 to 179 ps
-   ``clk_reg``   10 ns                10 ns           110 / 81 / 64 ps            90 to 100 ps    55 to 61 ps
+   ``clk_core``  891 ps (1.122 GHz)   10 ns           271 / 201 / 162 ps          188 to 278 ps   116 to 179 ps
+   ``clk_reg``   10 ns                10 ns           121 / 87 / 69 ps            90 to 100 ps    55 to 61 ps
    ============  ===================  ==============  ==========================  ==============  ==============
 
-In run ``signoff-5`` the clock skew was 80.8 ps and the registers on port
-paths lay within 41.5 ps of the mean arrival. The memories are clocked ahead
+In run ``signoff-7`` the clock skew was 53.5 ps and the registers on port
+paths lay within 13.9 ps of the mean arrival. The memories are clocked ahead
 of their own read and write registers, as the specification, section Clock
 tree, describes.
 
@@ -270,17 +274,17 @@ following rests on it and is therefore an estimate:
 Power on the workload
 ---------------------
 
-Run ``signoff-5`` computed the power in the functional mode at TT with the
+Run ``signoff-7`` computed the power in the functional mode at TT with the
 activity of the bench's workload, over its stream window of 6.01 us
 (19,544 to 25,554 ns of the simulation).
 
-.. table:: Power on the workload (run signoff-5)
+.. table:: Power on the workload (run signoff-7)
 
    ===================================  ========
    Part                                 mW
    ===================================  ========
-   Total                                47.1
-   Clock network                        9.8
+   Total                                47.2
+   Clock network                        10.0
    Registers                            12.3
    Combinational logic                  10.7
    Memories (4.2 from their views
@@ -288,27 +292,23 @@ activity of the bench's workload, over its stream window of 6.01 us
    Leakage, included above              0.76
    ===================================  ========
 
-This is 283 nJ over the window. The static drop above was computed at this
+This is 284 nJ over the window. The static drop above was computed at this
 power.
 
 What was run and what was not
 -----------------------------
 
-The whole sign-off run ``signoff-5`` on run ``route-4`` ended SIGNOFF FAIL
-(not signed off) with 23 checks passed, four failed (rtl, routing, ir, drc)
-and one open (electrical). The RTL proof, the routing check and the static
-drop check failed only because their open items had nothing left to cover,
-and those items have since been removed. The DRC check found 8 M9
-minimum-area markers at the core's south edge, where added M8 to M9 cuts lie
-past the end of an M9 strap. The electrical check is open on the slew of 49
-pins over the 0.32 ns limit at SS (109 at FF, worst 0.334 ns at SS), all in
-the write path of ``u_bank0``, where one ``BUFx24`` drives 152 pins. The DRC
-deck ran on 76 of the 378 windows of the die. ASAP7 has no LVS deck, so
+The whole sign-off run ``signoff-7`` on run ``route-6`` gave SIGNOFF PASS,
+and the release run ``signoff-8`` on the same build compared the locked
+limits and the committed views as well. Setup at SS closes with 5.8 ps. The
+DRC deck ran on 76 of the 378 windows of the die. ASAP7 has no LVS deck, so
 the LVS check traces the metal to the cells' pins and extracts no device.
 The drop is static only.
 
-The views check read the LEF, the GDS and both Liberty models of run
-``route-4`` in the functional mode. The netlist, the parasitics and the two
-modes' constraints of the views were not read back, no flat timing was run
-from the views, and the models were not compared with the flat timing in
-the shift mode, at TT or on the scan and reset ports.
+The views check last ran on the views of run ``route-4`` against the flat
+timing of ``signoff-5`` (run ``readback-4`` in ``runs/views-readback.rst``),
+where every item passed and the models were within 8.5 ps of the flat
+timing. It did not run on the views of ``route-6``. The port timing section
+above still gives the earlier comparison of run ``readback-2``. The shift
+mode's constraints and the scan and reset ports were not timed from the
+views.

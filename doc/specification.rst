@@ -3,7 +3,7 @@ Self-attention classifier macro
 
 The ``sac`` macro is the self-attention object classifier of the Level-1
 trigger processor. It is one flat hard macro on ASAP7 with five SRAM macros
-and about 104,000 placed standard cells (run ``route-4``), twice the 51,000
+and about 104,500 placed standard cells (run ``route-6``), twice the 51,000
 first planned. The datapath maps to single-bit cells without the stock
 adder cells, as the clock needs, and scan flops, hold buffers at the memory
 inputs and timing repair add to the synthesized count. An event of up to 16 objects enters

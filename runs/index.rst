@@ -48,6 +48,12 @@ Records of the runs that decided something are beside this table.
    grt-6      5045e3f     global route      -3.73       -17.03      not read  0         none   not read     fourth-full-pass
    route-5    5045e3f     detailed route    not read    not read    not read  0         0      not read     fourth-full-pass
    eco-5      5045e3f     change (swaps)    +0.04       0           +22.58    0         0      not read     fourth-full-pass
+   synth-6    5045e3f     synthesis         not timed   not timed   no tree   no route  none   16,367       fifth-full-pass
+   place-12   5045e3f     detailed place    -0.45       -0.94       no tree   no route  none   not read     fifth-full-pass
+   cts-13     5045e3f     clock tree        -0.23       -0.23       +9.92     no route  none   not read     fifth-full-pass
+   grt-7      5045e3f     global route      -3.73       -17.03      not read  0         none   not read     fifth-full-pass
+   route-6    5045e3f     detailed route    -20.82      not read    +4.40     0         0      not read     fifth-full-pass
+   eco-6      5045e3f     change (swaps)    +5.76       0           +4.40     0         0      17,979       fifth-full-pass
    =========  ==========  ================  ==========  ==========  ========  ========  =====  ===========  =================================
 
 Area is the flow's design area (standard cells and macros); for ``eco-3``
