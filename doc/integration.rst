@@ -188,33 +188,26 @@ variation on cells and nets and 10% on the memories. In the functional mode
 the scan ports get 40% of their clock's period (356.4 ps for ``scan_in`` and
 ``scan_out`` 0 to 7, 4 ns for chain 8), and ``scan_en`` is held low.
 
-Every budget counts from the mean clock arrival at the macro's registers.
-When you time the macro as a black box, add the insertion delay of the
-corner to each input delay and subtract it from each output delay, for
-example 320 + 271 = 591 ps for the maximum input delay of ``obj_*`` at SS.
+Every budget counts from the clock arrival at a reference register of the
+port's clock whose arrival is nearest the mean of its clock's registers. The
+sign-off timing takes that register's latest derated arrival for setup
+checks and its earliest for hold checks. When you time the macro as a black
+box, add the latest arrival to each maximum input delay and subtract it from
+each maximum output delay, and use the earliest for the minimum delays. In
+run ``readback-4`` on the views of ``route-4`` these arrivals were 251.9 to
+290.6 ps for ``clk_core`` and 102.7 to 117.8 ps for ``clk_reg`` at SS.
 Propagate the clocks. With ideal clocks OpenSTA adds the model's clock tree
 delay to the macro's setup and hold checks once more and takes it off its
 output arcs, so the port slacks come out wrong by about that delay.
 
-Timed that way, the models of run ``route-4`` are within 13 ps of the flat
-timing of run ``signoff-5`` on the output ports, but optimistic on the input
-ports by up to 24.1 ps at SS and 14.5 ps at FF.
-
-.. table:: Worst input port slack, model of run route-4 against flat run signoff-5 (ps)
-
-   ============  =====  ==========  ==========  ==========  ==========
-   Ports         Check  SS model    SS flat     FF model    FF flat
-   ============  =====  ==========  ==========  ==========  ==========
-   ``obj_*``     setup  320.7       301.4       443.4       428.9
-   ``obj_*``     hold   91.8        67.7        32.3        21.2
-   ``reg_*`` in  setup  4512.1      4503.5      4712.7      4705.3
-   ``reg_*`` in  hold   46.7        36.3        15.0        10.0
-   ============  =====  ==========  ==========  ==========  ==========
-
-Until the models agree with the flat timing on the input ports, time the
-port paths flat with ``sac.v``, ``sac.spef`` and ``sac_func.sdc``, or keep
-25 ps at SS and 15 ps at FF of extra setup and hold margin on the macro's
-input pins.
+Timed that way in run ``readback-4``, the models of ``route-4`` were at most
+8.5 ps optimistic against the flat sign-off timing of ``signoff-5``
+(``res_*`` setup at SS), and the flat timing of the netlist, parasitics and
+functional constraints of the views agreed with it within 0.2 ps. The views
+of ``route-6`` were not read back. The record ``runs/views-readback.rst``
+gives the port slacks. Keep 10 ps of extra margin on the macro's ports when
+you time it from the models, or time the port paths flat with ``sac.v``,
+``sac.spef`` and ``sac_func.sdc``.
 
 Test
 ----
@@ -308,7 +301,6 @@ The drop is static only.
 The views check last ran on the views of run ``route-4`` against the flat
 timing of ``signoff-5`` (run ``readback-4`` in ``runs/views-readback.rst``),
 where every item passed and the models were within 8.5 ps of the flat
-timing. It did not run on the views of ``route-6``. The port timing section
-above still gives the earlier comparison of run ``readback-2``. The shift
+timing. It did not run on the views of ``route-6``. The shift
 mode's constraints and the scan and reset ports were not timed from the
 views.
