@@ -55,7 +55,13 @@ The sign-off run
 The clone has no locked limits beside it, so ``signoff-7`` did not compare
 them, and no view was committed yet, so it judged no rebuilt view. The
 release run ``signoff-8`` (``signoff run signoff/sac.toml --release`` at
-commit ``f13c545``, on the same build) compared both.
+commit ``f13c545``, on the same build) compared both and gave SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      3 of 3 items passed, 0 s
+   SIGNOFF PASS sac: 30 passed; not applicable: frozen, antenna, levels, faults
 
 .. table:: Before and after (route-5 with signoff-6, route-6 with signoff-7)
 
