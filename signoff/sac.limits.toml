@@ -62,8 +62,9 @@ figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
 
-# Outline at RTL freeze: 54% utilization of the routed area of run signoff-4
-# (20,622 um2 of cells, taps and memories), a 2:1 die with a 2.16 um core margin.
+# Outline: 54% utilization of the routed area of release 1.0 (17,979 um2 of
+# cells, taps and memories in run eco-6), a 2:1 die with a 2.16 um core margin
+# (265.14 by 132.57 um, 35,150 um2).
 [[goal]]
 figure = "die_area_um2"
-max = 40000
+max = 35200
