@@ -17,6 +17,7 @@ include scripts/checks.mk
 include scripts/scan_flush/scan_flush.mk
 include flow/views.mk
 include scripts/views_check/views_check.mk
+include eco/eco.mk
 
 # Run the landing checks
 # The function group, the RTL checks and the flow are independent, and so are

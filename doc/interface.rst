@@ -159,42 +159,55 @@ back as written.
 
 .. table:: Registers
 
-   =============  ================  ===========  ==========  =======================================
-   Address        Name              Access       Reset       Fields
-   =============  ================  ===========  ==========  =======================================
-   0x0000         ``ID``            read         0x5AC00120  [31:16] 0x5AC0, [15:8] revision 1,
-                                                             [7:0] ``LANES`` (32)
-   0x0001         ``CONTROL``       read/write   0x00000001  [0] ``ENABLE``: start words may be
-                                                             accepted
-   0x0002         ``STATUS``        read, W1C    0x00000002  [0] ``CORE_RESET``: a core reset has
-                                                             occurred; [1] ``REG_RESET``: a register
-                                                             port reset has occurred
-   0x0003         ``EVENTS``        read, clear  0           [15:0] accepted events, wrapping
-   0x0004         ``REFUSED``       read, clear  0           [15:0] refused starts, saturating
-   0x0005         ``MALFORMED``     read, clear  0           [15:0] malformed events, saturating
-   0x0006         ``STRAY``         read, clear  0           [15:0] stray words, saturating
-   0x0010-0x0013  ``THRESHOLD[k]``  read/write   0x0000FFFF  [15:0] unsigned
-   0x0020         ``SHIFT_Q``       read/write   7           [3:0]
-   0x0021         ``SHIFT_K``       read/write   7           [3:0]
-   0x0022         ``SHIFT_V``       read/write   7           [3:0]
-   0x0023         ``SHIFT_QK``      read/write   7           [3:0]
-   0x0024         ``SHIFT_AV``      read/write   7           [3:0]
-   0x0025         ``SHIFT_LN``      read/write   6           [3:0]
-   0x0026         ``SHIFT_POOL``    read/write   2           [3:0]
-   0x0027         ``SHIFT_D1``      read/write   7           [3:0]
-   0x0028         ``SHIFT_D2``      read/write   0           [3:0]
-   0x0030-0x0037  ``GAMMA[e]``      read/write   0x40        [7:0] signed
-   0x0038-0x003F  ``BETA[e]``       read/write   0           [7:0] signed
-   0x0040-0x004F  ``BIAS1[k]``      read/write   0           [15:0] signed
-   0x0050         ``BIAS2``         read/write   0           [15:0] signed
-   0x1000-0x11FF  weight memory     read/write   none        word ``(addr >> 3) mod 64``, bits
-                                                             ``32 * (addr mod 8)`` upwards
-   0x2000-0x20FF  dense memory      read/write   none        word ``addr mod 256``
-   =============  ================  ===========  ==========  =======================================
+   =============  ==================  ===========  ==========  =======================================
+   Address        Name                Access       Reset       Fields
+   =============  ==================  ===========  ==========  =======================================
+   0x0000         ``ID``              read         0x5AC00220  [31:16] 0x5AC0, [15:8] revision 2
+                                                               (1 in release 1.0), [7:0] ``LANES``
+                                                               (32)
+   0x0001         ``CONTROL``         read/write   0x00000001  [0] ``ENABLE``: start words may be
+                                                               accepted
+   0x0002         ``STATUS``          read, W1C    0x00000002  [0] ``CORE_RESET``: a core reset has
+                                                               occurred; [1] ``REG_RESET``: a register
+                                                               port reset has occurred
+   0x0003         ``EVENTS``          read, clear  0           [15:0] accepted events, wrapping
+   0x0004         ``REFUSED``         read, clear  0           [15:0] refused starts, saturating
+   0x0005         ``MALFORMED``       read, clear  0           [15:0] malformed events, saturating
+   0x0006         ``STRAY``           read, clear  0           [15:0] stray words, saturating
+   0x0008-0x000B  ``TRIG_COUNT[k]``   read, clear  0           [31:0] result words with
+                                                               ``res_trig[k]`` set, wrapping
+                                                               (revision 2)
+   0x0010-0x0013  ``THRESHOLD[k]``    read/write   0x0000FFFF  [15:0] unsigned
+   0x0020         ``SHIFT_Q``         read/write   7           [3:0]
+   0x0021         ``SHIFT_K``         read/write   7           [3:0]
+   0x0022         ``SHIFT_V``         read/write   7           [3:0]
+   0x0023         ``SHIFT_QK``        read/write   7           [3:0]
+   0x0024         ``SHIFT_AV``        read/write   7           [3:0]
+   0x0025         ``SHIFT_LN``        read/write   6           [3:0]
+   0x0026         ``SHIFT_POOL``      read/write   2           [3:0]
+   0x0027         ``SHIFT_D1``        read/write   7           [3:0]
+   0x0028         ``SHIFT_D2``        read/write   0           [3:0]
+   0x0030-0x0037  ``GAMMA[e]``        read/write   0x40        [7:0] signed
+   0x0038-0x003F  ``BETA[e]``         read/write   0           [7:0] signed
+   0x0040-0x004F  ``BIAS1[k]``        read/write   0           [15:0] signed
+   0x0050         ``BIAS2``           read/write   0           [15:0] signed
+   0x1000-0x11FF  weight memory       read/write   none        word ``(addr >> 3) mod 64``, bits
+                                                               ``32 * (addr mod 8)`` upwards
+   0x2000-0x20FF  dense memory        read/write   none        word ``addr mod 256``
+   =============  ==================  ===========  ==========  =======================================
 
 W1C means that writing 1 to a bit clears it. A write to a counter clears
-it, whatever the data, and a write to ``ID`` is ignored. The memories are not reset, and their contents are
-unknown until written. The layout of their words is given in the
+it, whatever the data, and a write to ``ID`` is ignored. A read of a
+counter returns its whole value of one ``clk_core`` cycle. The memories are
+not reset, and their contents are unknown until written.
+
+Revision 2 of the map adds the four ``TRIG_COUNT[k]`` counters and sets
+the revision field of ``ID`` to 2. Everything else reads as in revision 1.
+``TRIG_COUNT[k]`` counts every result word with ``res_valid`` and
+``res_trig[k]`` both high, in the cycle in which that word is at the
+outputs, so a malformed event, whose trigger bits are clear, is never
+counted. At one event per 280 cycles a counter takes over 17 minutes to
+wrap, so a host that reads it once a second sees every count. The layout of their words is given in the
 specification, section Memory layout.
 
 Where requests meet
@@ -206,6 +219,17 @@ Where requests meet
    Requests                                              Outcome
    ====================================================  ===========================================
    counter clear and count in the same cycle             the clear wins, the count is lost
+   (``TRIG_COUNT[k]``: a result word with
+   ``res_trig[k]`` set at the outputs in the cycle
+   in which the write is performed)
+   counter read and count in the same cycle              the read returns the value either before
+                                                         or after the count, whole, never a mix of
+                                                         the two
+   result word during a core reset                       none leaves, since the result outputs are
+                                                         held low, and no counter counts
+   result word and a register port reset                 the reset clears the counters; a word at
+                                                         the outputs in a cycle in which the reset
+                                                         is in effect is not counted
    ``STATUS`` clear and a reset setting the same flag    the flag stays set; a ``STATUS`` write waits
                                                          during a core reset like every access, so it
                                                          clears ``CORE_RESET`` only after the reset
