@@ -40,11 +40,12 @@ committed in ``views/``, and the sign-off run holds every rebuild to them.
 
 ``make views-check`` reads them back as you would: the LEF in OpenROAD, the
 GDS in KLayout and each Liberty model in OpenSTA as a black box, whose port
-slacks it compares with the flat sign-off timing. On the views of run
-``route-4``, compared with the flat timing of run ``signoff-5``, the LEF and
-the GDS pass and the check fails on the slow model alone, whose hold slack
-on ``obj_*`` is 24.1 ps above the flat one against a tolerance of 20 ps.
-The model timing is described below under Port timing.
+slacks it compares with the flat sign-off timing. Its last run,
+``readback-4`` on the views of run ``route-4`` against the flat timing of
+run ``signoff-5``, passed every item: the LEF and the GDS read back, and
+each model was within 8.5 ps of the flat port slacks (the worst was
+``res_*`` setup at SS). The model timing is described below under Port
+timing.
 
 Outline and pins
 ----------------

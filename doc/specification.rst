@@ -651,3 +651,106 @@ The RTL is frozen at commit ``5045e3f`` (the last commit that changed
 ``rtl/``). The two full passes to GDS and the sign-off runs on them have called for
 no RTL change so far. A later RTL change needs a reason from a report, a review or
 a failing test, named in its commit message.
+
+ECO 1: trigger-rate counters
+----------------------------
+
+Revision 2 of the register map adds the four counters ``TRIG_COUNT[k]``
+(document *Interface of the self-attention classifier macro*, section
+Register map). The change is made as an ECO on the final database of
+release 1.0, so the 1.0 RTL, bench and flow scripts stay as they are and
+``make`` still rebuilds the 1.0 database exactly. The RTL, model, bench and
+case changes are patches in ``eco/trigger_counters/``, which make applies
+to a copy of the design in ``build/eco1/src``.
+
+Changed cones
+~~~~~~~~~~~~~
+
+The counters sit in ``u_config`` and count on the registers that drive the
+result ports (``u_score`` output registers of ``res_valid`` and
+``res_trig``), which become inputs of ``u_config``. Two groups of
+registers change.
+
+.. table:: Registers of the ECO
+
+   ==========================  =====  ==========================================
+   Registers                   Flops  Next-state cone
+   ==========================  =====  ==========================================
+   ``trigger_count_q[0..3]``   128    new: clear decode of 0x0008 to 0x000B,
+                                      register port reset, count condition and a
+                                      32-bit increment
+   ``read_data_q``             32     four more read inputs, revision 2 in ``ID``
+   ==========================  =====  ==========================================
+
+No other register's cone changes by the RTL. The ECO stage does not rely on
+this table. It compares the cone of every register of the patched
+synthesis with the same register's cone in the 1.0 synthesis, by cell type
+and connection down to the register outputs, ports and memory pins, and
+treats every register whose cone differs as changed. A term that synthesis
+forms differently in the patched design thus makes its registers changed
+too, which is safe. The estimate of the added logic is 128 scan flops, about
+350 cells for the increments, clears and count conditions, and about 200
+for the read multiplexer, so about 700 cells against the ECO's target of
+2,500.
+
+Placement, clock and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage reads the 1.0 final database, removes the filler cells and
+marks every cell of release 1.0 as locked. The changed cones are copied in
+from the patched synthesis with new instance names, their leaves joined to
+the existing nets of the same registers, ports and memory pins, and the
+changed registers' data pins moved to the new cones. Gates that then drive
+nothing are removed, repeatedly, down to the registers. A new cell starts
+at the mean position of the pins it connects to, repeated until the
+positions settle, which puts the counters next to ``u_config`` in the
+south-east, and detailed placement legalizes the new cells alone. No cell
+of release 1.0 moves.
+
+The new flops are scan flops from the start (``SDFH``, like the rest). Each
+takes its clock from the nearest ``clk_core`` leaf net that already clocks
+``u_config`` registers, with a limit on the sinks added to each leaf so that
+its slew stays within the clock slew limit. No clock buffer is added, moved
+or resized, so the clock tree's cells and places stay as they are, and its
+new sinks are listed as exceptions of the frozen clock tree. The flops join
+the ``clk_core`` chain that passes ``u_config``, as one run in location
+order between two neighbouring flops of that chain. The run holds an even
+number of inverting flops (128), so the chain keeps its polarity. Their
+scan enable comes from the scan-enable net of the chain's flops.
+
+Routing and repair
+~~~~~~~~~~~~~~~~~~
+
+Routing is incremental. Global routing starts in its incremental mode, the
+wires of every net whose pins changed are destroyed (new nets, nets with
+added or removed pins), and global routing ends incrementally, so only
+those nets get new guides. Detailed routing then routes them against the
+wires that stay, and filler cells and the supply connections are added
+again. Setup and hold are repaired on the changed paths only: the cells of
+release 1.0 are marked do-not-touch, so repair can size and buffer only
+the new cells and nets. The stage reports the cells added, removed and
+resized, the nets rerouted and its run time.
+
+Timing hazards
+~~~~~~~~~~~~~~
+
+The count paths start at the result registers near the result pins and end
+at the counters on another clock leaf, so their hold slack depends on the
+skew between the two leaves. The read path starts at the counters and ends
+at ``read_data_q`` on ``u_config``'s leaves. A shift path joins the last
+flop before the run to the first new flop and the last new flop to the
+next, possibly across leaves. Each of these is timed by the sign-off run in
+both modes at both corners, and hold buffers are inserted on any that
+misses.
+
+Sign-off of the ECO
+~~~~~~~~~~~~~~~~~~~
+
+``signoff/sac_eco1.toml`` includes the same limits as release 1.0 and has
+its own targets: no start cell moved, at most 2,500 cells added, at most 5%
+of the signal nets rerouted, and setup and hold met in both modes at every
+corner. Its frozen table starts from the 1.0 final database and keeps the
+ports, pins, pin order, outline, placement and clock tree. Equivalence
+compares the final netlist with the patched synthesis, and the RTL check
+with the patched RTL. ``make signoff`` rebuilds release 1.0, then the ECO,
+and runs both configurations and the routed checks on both databases.
