@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 BUILD ?= build
 NUM_CORES ?= 8
 
-.PHONY: all test rtl-checks signoff-function placed-checks placed-vt-share placed-utilization placed-scan-flush \
+.PHONY: all test rtl-checks signoff-function eco1-function placed-checks placed-vt-share placed-utilization placed-scan-flush \
 	early own-checks signoff routed-checks
 
 all: test
@@ -22,7 +22,7 @@ include eco/eco.mk
 # Run the landing checks
 # The function group, the RTL checks and the flow are independent, and so are
 # the checks of the placed database, so make -j runs them side by side.
-test: model-test signoff-function rtl-checks placed-checks
+test: model-test signoff-function eco1-function rtl-checks placed-checks
 
 # Run the project's checks of the RTL
 rtl-checks:
@@ -45,6 +45,10 @@ placed-scan-flush: $(PLACED_ODB)
 signoff-function:
 	$(SIGNOFF) run signoff/sac.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out $(BUILD)/signoff/function
 
+# Run the function group on the patched design of ECO 1
+eco1-function: eco1-source
+	$(SIGNOFF) run signoff/sac_eco1.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out $(BUILD)/signoff/eco1-function
+
 # Hold the placed database's constraints and taps
 early: $(PLACED_ODB)
 	$(SIGNOFF) run signoff/sac.toml --early $(PLACED_ODB) -j $(NUM_CORES) --out $(BUILD)/signoff/early
@@ -58,14 +62,16 @@ own-checks: $(PLACED_ODB)
 	$(MAKE) scan-flush-odb ODB=$(PLACED_ODB)
 
 # Rebuild the macro to GDS and sign it off
-# The views are written first, because the sign-off run holds them to the
-# committed ones. Every check runs, and the target fails if any of them
-# failed.
+# Release 1.0 first, then ECO 1 on its final database. The views are written
+# before each run, because the sign-off run holds them to the committed ones.
+# Every check runs, and the target fails if any of them failed.
 signoff: $(FINAL_ODB) $(FINAL_GDS)
 	$(MAKE) views
 	status=0; \
 	$(SIGNOFF) run signoff/sac.toml -j $(NUM_CORES) --out $(BUILD)/signoff/sac || status=1; \
 	$(MAKE) routed-checks || status=1; \
+	$(MAKE) eco1-signoff || status=1; \
+	$(MAKE) eco1-routed-checks || status=1; \
 	exit $$status
 
 # Run the project's own checks on the routed design

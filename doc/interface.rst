@@ -199,7 +199,8 @@ back as written.
 W1C means that writing 1 to a bit clears it. A write to a counter clears
 it, whatever the data, and a write to ``ID`` is ignored. A read of a
 counter returns its whole value of one ``clk_core`` cycle. The memories are
-not reset, and their contents are unknown until written.
+not reset, and their contents are unknown until written. The layout of their
+words is given in the specification, section Memory layout.
 
 Revision 2 of the map adds the four ``TRIG_COUNT[k]`` counters and sets
 the revision field of ``ID`` to 2. Everything else reads as in revision 1.
@@ -207,8 +208,7 @@ the revision field of ``ID`` to 2. Everything else reads as in revision 1.
 ``res_trig[k]`` both high, in the cycle in which that word is at the
 outputs, so a malformed event, whose trigger bits are clear, is never
 counted. At one event per 280 cycles a counter takes over 17 minutes to
-wrap, so a host that reads it once a second sees every count. The layout of their words is given in the
-specification, section Memory layout.
+wrap, so a host that reads it once a second sees every count.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~

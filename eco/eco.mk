@@ -3,10 +3,12 @@
 # Patched copy of the design
 # The frozen sources are copied and the patches applied in order, so the
 # release stays rebuildable from rtl/, model/, tb/ and tests/ as they are.
+# The specification is copied unpatched, because the model test reads its
+# tables.
 ECO1_PATCHES = eco/trigger_counters/model.patch eco/trigger_counters/rtl.patch eco/trigger_counters/bench.patch
 ECO1_BUILD = $(CURDIR)/build/eco1
 ECO1_SRC = $(ECO1_BUILD)/src
-ECO1_FROZEN = design.json $(sort $(wildcard rtl/*.sv rtl/models/*.sv model/*.py model/*.mk tb/*.sv) \
+ECO1_FROZEN = design.json doc/specification.rst $(sort $(wildcard rtl/*.sv rtl/models/*.sv model/*.py model/*.mk tb/*.sv) \
 	$(shell find tests -type f 2>/dev/null))
 
 .PHONY: eco1-source eco1-model-test
@@ -31,3 +33,45 @@ $(ECO1_BUILD)/stamps/source.sha256: sac-force
 # Model of the patched design
 eco1-model-test: eco1-source
 	cd $(ECO1_SRC) && $(PYTHON) -m unittest discover -s model -v
+
+include eco/flow.mk
+
+# Results of the ECO
+ECO1_RESULTS = $(ECO1_BUILD)/sac/results/asap7/sac/eco1
+ECO1_FINAL_ODB = $(ECO1_RESULTS)/6_final.odb
+ECO1_FINAL_GDS = $(ECO1_RESULTS)/6_final.gds
+ECO1_VIEWS = $(ECO1_BUILD)/sac/views
+ECO1_VIEW_RUN ?= eco1-1
+
+.PHONY: eco1-views eco1-views-check eco1-signoff eco1-routed-checks
+
+# Views of the ECO
+# The views' own makefile runs alone, so that the release's stage rules
+# never see the ECO's database. The outline is the release's, so the
+# release's floorplan settings serve.
+eco1-views: $(ECO1_FINAL_ODB) $(ECO1_FINAL_GDS)
+	$(MAKE) --no-print-directory -f flow/views.mk views FINAL_ODB=$(ECO1_FINAL_ODB) FINAL_GDS=$(ECO1_FINAL_GDS) \
+		SAC_VIEWS=$(ECO1_VIEWS) SAC_VIEWS_WORK=$(ECO1_BUILD)/sac SAC_VIEW_RUN=$(ECO1_VIEW_RUN)
+
+eco1-views-check:
+	$(MAKE) --no-print-directory views-check VIEWS_DIR=$(ECO1_VIEWS) VIEWS_SIGNOFF=$(BUILD)/signoff/sac_eco1 \
+		VIEWS_CHECK_BUILD=$(ECO1_BUILD)/checks/views_check
+
+# Sign-off run of the ECO
+eco1-signoff: $(ECO1_FINAL_ODB) $(ECO1_FINAL_GDS)
+	$(MAKE) eco1-views
+	$(SIGNOFF) run signoff/sac_eco1.toml -j $(NUM_CORES) --out $(BUILD)/signoff/sac_eco1
+
+# Project checks on the ECO's routed design
+# The RTL checks run on the patched RTL.
+eco1-routed-checks: $(ECO1_FINAL_ODB) eco1-source
+	status=0; \
+	$(MAKE) check-slices SLICE_ODB=$(ECO1_FINAL_ODB) || status=1; \
+	$(MAKE) vt-share ODB=$(ECO1_FINAL_ODB) CHECKS_BUILD=$(ECO1_BUILD)/checks || status=1; \
+	$(MAKE) utilization ODB=$(ECO1_FINAL_ODB) UTIL_MIN_PCT=53.5 UTIL_MAX_PCT=54.5 CHECKS_BUILD=$(ECO1_BUILD)/checks || status=1; \
+	$(PYTHON) scripts/softmax_bound/run.py --rtl $(ECO1_SRC)/rtl --case $(ECO1_SRC)/tests/cases/workload \
+		--build $(ECO1_BUILD)/checks/softmax_bound || status=1; \
+	$(PYTHON) scripts/four_state/run.py --rtl $(ECO1_SRC)/rtl --case $(ECO1_SRC)/tests/cases/workload \
+		--build $(ECO1_BUILD)/checks/four_state || status=1; \
+	$(MAKE) scan-flush NETLIST=$(ECO1_RESULTS)/6_final.v SCAN_FLUSH_BUILD=$(ECO1_BUILD)/scan_flush || status=1; \
+	exit $$status
