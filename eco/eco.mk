@@ -5,7 +5,8 @@
 # release stays rebuildable from rtl/, model/, tb/ and tests/ as they are.
 # The specification is copied unpatched, because the model test reads its
 # tables.
-ECO1_PATCHES = eco/trigger_counters/model.patch eco/trigger_counters/rtl.patch eco/trigger_counters/bench.patch
+ECO1_PATCHES = eco/trigger_counters/model.patch eco/trigger_counters/rtl.patch eco/trigger_counters/bench.patch \
+	eco/trigger_counters/units.patch
 ECO1_BUILD = $(CURDIR)/build/eco1
 ECO1_SRC = $(ECO1_BUILD)/src
 ECO1_FROZEN = design.json doc/specification.rst $(sort $(wildcard rtl/*.sv rtl/models/*.sv model/*.py model/*.mk tb/*.sv) \
