@@ -683,40 +683,51 @@ registers change.
    ==========================  =====  ==========================================
 
 No other register's cone changes by the RTL. The ECO stage does not rely on
-this table. It compares the cone of every register of the patched
-synthesis with the same register's cone in the 1.0 synthesis, by cell type
-and connection down to the register outputs, ports and memory pins, and
-treats every register whose cone differs as changed. A term that synthesis
-forms differently in the patched design thus makes its registers changed
-too, which is safe. The estimate of the added logic is 128 scan flops, about
-350 cells for the increments, clears and count conditions, and about 200
-for the read multiplexer, so about 700 cells against the ECO's target of
-2,500.
+this table, and it does not compare the mapped gates either: synthesis maps
+unchanged logic differently once the RTL around it changes, and a trial of
+the flow's own synthesis marked 4,839 of 7,964 registers as changed by
+their gates. The stage compares the function of every register's
+next-state cone instead, computed by simulation with the same random values
+on the register outputs, ports and memory pins of both syntheses, and
+proves the cones that differ. A copied cone stops at every net whose
+function already exists in the 1.0 database, so the existing logic is
+reused and only the new terms are added. The estimate is 128 scan flops
+and about 600 gates (about 100 um2), against the ECO's target of 2,500
+cells. Release 1.0 has 54.02% utilization, so the band of 53.5 to 54.5%
+leaves about 160 um2 for the ECO and its repair.
 
 Placement, clock and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ECO stage reads the 1.0 final database, removes the filler cells and
-marks every cell of release 1.0 as locked. The changed cones are copied in
-from the patched synthesis with new instance names, their leaves joined to
-the existing nets of the same registers, ports and memory pins, and the
-changed registers' data pins moved to the new cones. Gates that then drive
-nothing are removed, repeatedly, down to the registers. A new cell starts
-at the mean position of the pins it connects to, repeated until the
-positions settle, which puts the counters next to ``u_config`` in the
-south-east, and detailed placement legalizes the new cells alone. No cell
-of release 1.0 moves.
+marks every cell of release 1.0 as locked. The new gates and flops are
+created with new instance names, their inputs joined to the existing nets
+they reuse, and the changed registers' data pins moved to the new logic.
+Gates that then drive nothing are removed, repeatedly, down to the
+registers. A new cell starts at the mean position of the pins it connects
+to, repeated until the positions settle, which puts the counters next to
+``u_config`` in the south-east, and detailed placement legalizes the new
+cells alone. No cell of release 1.0 moves.
 
-The new flops are scan flops from the start (``SDFH``, like the rest). Each
-takes its clock from the nearest ``clk_core`` leaf net that already clocks
-``u_config`` registers, with a limit on the sinks added to each leaf so that
-its slew stays within the clock slew limit. No clock buffer is added, moved
-or resized, so the clock tree's cells and places stay as they are, and its
-new sinks are listed as exceptions of the frozen clock tree. The flops join
-the ``clk_core`` chain that passes ``u_config``, as one run in location
-order between two neighbouring flops of that chain. The run holds an even
-number of inverting flops (128), so the chain keeps its polarity. Their
-scan enable comes from the scan-enable net of the chain's flops.
+A 1.0 net that would gain many loads, or a long branch, gets one new buffer
+beside its driver instead, so that its 1.0 paths see one more short pin.
+This applies first to the result registers, whose outputs feed the
+``res_*`` ports against a 400 ps output delay. Electrical repair (slew,
+capacitance, fanout) then runs on the new and changed nets.
+
+The new flops are scan flops from the start (``SDFH``, like the rest). They
+take their clock from new clock buffers, each driven from a ``clk_core``
+leaf net that already clocks ``u_config`` registers. Each such leaf gains
+one input pin, which delays its 1.0 registers by well under 1 ps, where 16
+more flops on a leaf would delay them by 6 to 9 ps at SS against a setup
+slack of 5.8 ps. No clock buffer of release 1.0 is added to, moved or
+resized, and the new buffers and sinks are listed as exceptions of the
+frozen clock tree. The flops join four ``clk_core`` chains that pass
+``u_config``, as four runs of 32 in location order, each between two
+neighbouring flops of its chain. Each run holds an even number of
+inverting flops, so every chain keeps its polarity, and the chains stay
+within about 3% of each other in length. Their scan enable comes from new
+buffers on the scan-enable net.
 
 Routing and repair
 ~~~~~~~~~~~~~~~~~~
@@ -728,18 +739,19 @@ those nets get new guides. Detailed routing then routes them against the
 wires that stay, and filler cells and the supply connections are added
 again. Setup and hold are repaired on the changed paths only: the cells of
 release 1.0 are marked do-not-touch, so repair can size and buffer only
-the new cells and nets. The stage reports the cells added, removed and
-resized, the nets rerouted and its run time.
+the new cells and nets. The slack of every endpoint of release 1.0 is
+compared before and after in both modes at both corners. The stage reports
+the cells added, removed and resized, the nets rerouted and its run time.
 
 Timing hazards
 ~~~~~~~~~~~~~~
 
 The count paths start at the result registers near the result pins and end
-at the counters on another clock leaf, so their hold slack depends on the
-skew between the two leaves. The read path starts at the counters and ends
-at ``read_data_q`` on ``u_config``'s leaves. A shift path joins the last
-flop before the run to the first new flop and the last new flop to the
-next, possibly across leaves. Each of these is timed by the sign-off run in
+at the counters on a new clock branch, so their hold slack depends on the
+skew between the two. The read path starts at the counters and ends at
+``read_data_q`` on ``u_config``'s leaves. A shift path joins the last flop
+before each run to its first new flop and its last new flop to the next,
+across the new clock branch. Each of these is timed by the sign-off run in
 both modes at both corners, and hold buffers are inserted on any that
 misses.
 
@@ -750,7 +762,9 @@ Sign-off of the ECO
 its own targets: no start cell moved, at most 2,500 cells added, at most 5%
 of the signal nets rerouted, and setup and hold met in both modes at every
 corner. Its frozen table starts from the 1.0 final database and keeps the
-ports, pins, pin order, outline, placement and clock tree. Equivalence
+ports, pins, pin order, outline, placement and clock tree. Filler cells are
+left out of the placement comparison, and every start cell that the ECO
+removes is listed with its reason. Equivalence
 compares the final netlist with the patched synthesis, and the RTL check
 with the patched RTL. ``make signoff`` rebuilds release 1.0, then the ECO,
 and runs both configurations and the routed checks on both databases.
