@@ -37,10 +37,7 @@ eco1-model-test: eco1-source
 
 include eco/flow.mk
 
-# Results of the ECO
-ECO1_RESULTS = $(ECO1_BUILD)/sac/results/asap7/sac/eco1
-ECO1_FINAL_ODB = $(ECO1_RESULTS)/6_final.odb
-ECO1_FINAL_GDS = $(ECO1_RESULTS)/6_final.gds
+# Views of the ECO's final database
 ECO1_VIEWS = $(ECO1_BUILD)/sac/views
 ECO1_VIEW_RUN ?= eco1-1
 

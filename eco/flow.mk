@@ -12,14 +12,14 @@ ECO1_STAGE_ODB = $(ECO1_RESULTS)/6_1_fill.odb
 ECO1_FINAL_ODB = $(ECO1_RESULTS)/6_final.odb
 ECO1_FINAL_GDS = $(ECO1_RESULTS)/6_final.gds
 
-# ORFS on the patched copy
+# Run ORFS on the patched copy
 # Synthesis takes the release's settings with the copy's RTL and build
 # folder. The layout steps read the release's floorplan settings, so their
 # configuration is the release's too; they write only under ECO1_SAC.
 ECO1_ORFS_SYNTH = $(ORFS_SYNTH) WORK_HOME=$(ECO1_SAC) SAC_BUILD=$(ECO1_SAC) SAC_RTL_DIR=$(ECO1_RTL_DIR)
 ECO1_ORFS_LAYOUT = $(ORFS_LAYOUT) WORK_HOME=$(ECO1_SAC) SAC_RTL_DIR=$(ECO1_RTL_DIR) FLOW_VARIANT=eco1
 
-# Liberty of every cell and memory, for the cone comparison
+# List the Liberty of every cell and memory for the cone comparison
 ECO1_NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 ECO1_LIBERTY = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
 	$(wildcard $(ECO1_NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))) \
@@ -41,35 +41,40 @@ define eco1_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of eco1 $(notdir $(basename $@)) changed"; fi
 endef
 
-# The release's results are hashed by content and only ordered before the
-# stamps, so a release rebuilt to the same bytes reruns no ECO step.
+# The release's results are read, hashed by content, and never built here:
+# make signoff builds the release first. A release rebuilt to the same
+# bytes reruns no ECO step.
+ECO1_RELEASE_SYNTH = $(SAC_RESULTS)/1_2_yosys.v
+
 $(ECO1_STAMPS)/synth.sha256: sac-force eco1-source
 	$(call eco1_stamp,$(SAC_COMMON) flow/synth_canonicalize.tcl $(sort $(wildcard $(ECO1_RTL_DIR)/*.sv)) $(wildcard constraints/*.sdc),$(ECO1_ORFS_SYNTH))
 
-$(ECO1_STAMPS)/cones.sha256: sac-force | $(ECO1_SYNTH) $(SAC_RESULTS)/1_synth.odb
-	$(call eco1_stamp,eco/flow/changed_cones.py $(SAC_RESULTS)/1_2_yosys.v $(ECO1_SYNTH) $(ECO1_LIBERTY),cones)
+$(ECO1_STAMPS)/cones.sha256: sac-force | $(ECO1_SYNTH)
+	@test -f $(ECO1_RELEASE_SYNTH) || { echo "the release's synthesis $(ECO1_RELEASE_SYNTH) is missing"; exit 1; }
+	$(call eco1_stamp,eco/flow/changed_cones.py $(ECO1_RELEASE_SYNTH) $(ECO1_SYNTH) $(ECO1_LIBERTY),cones)
 
-$(ECO1_STAMPS)/stage.sha256: sac-force | $(ECO1_CONES) $(FINAL_ODB)
+$(ECO1_STAMPS)/stage.sha256: sac-force | $(ECO1_CONES)
+	@test -f $(FINAL_ODB) || { echo "the release's final database $(FINAL_ODB) is missing"; exit 1; }
 	$(call eco1_stamp,$(SAC_COMMON) $(wildcard eco/flow/*.tcl) $(ECO1_CONES) $(FINAL_ODB),$(ECO1_ORFS_LAYOUT))
 
 $(ECO1_STAMPS)/finish.sha256: sac-force
 	$(call eco1_stamp,$(SAC_COMMON) flow/route.mk,$(ECO1_ORFS_LAYOUT))
 
-# Synthesis of the patched RTL
+# Synthesize the patched RTL
 $(ECO1_SYNTH): $(ECO1_STAMPS)/synth.sha256
 	$(ECO1_ORFS_SYNTH) clean_synth
 	$(ECO1_ORFS_SYNTH) do-yosys-canonicalize do-yosys
 
-# Changed cones
+# Compare the cones
 # Every register's next-state cone in the patched synthesis is compared with
 # its cone in the release's; the changed and new registers' cones are
 # written for the stage.
 $(ECO1_CONES): $(ECO1_STAMPS)/cones.sha256
-	$(PYTHON) eco/flow/changed_cones.py --old $(SAC_RESULTS)/1_2_yosys.v --new $(ECO1_SYNTH) \
+	$(PYTHON) eco/flow/changed_cones.py --old $(ECO1_RELEASE_SYNTH) --new $(ECO1_SYNTH) \
 		--liberty $(ECO1_LIBERTY) --work $(ECO1_SAC)/objects/asap7/sac/eco1/cones \
-		--report $(ECO1_REPORTS)/6_0_cones.rpt --patch $@
+		--report $(ECO1_REPORTS)/6_0_cones.rpt --patch $@ --jobs $(NUM_CORES)
 
-# ECO on the release's final database
+# Change the release's final database
 # The stage writes its database as the fill stage's result of the eco1
 # variant, so the flow's last steps follow as in the release.
 $(ECO1_STAGE_ODB): $(ECO1_STAMPS)/stage.sha256
@@ -78,7 +83,7 @@ $(ECO1_STAGE_ODB): $(ECO1_STAMPS)/stage.sha256
 		SAC_ECO1_START=$(FINAL_ODB) SAC_ECO1_CONES=$(ECO1_CONES)
 	@test -f $@
 
-# Final report and GDS
+# Write the final report and GDS
 $(ECO1_FINAL_ODB): $(ECO1_STAGE_ODB) $(ECO1_STAMPS)/finish.sha256
 	$(ECO1_ORFS_LAYOUT) do-6_report
 	cp $(ECO1_RESULTS)/6_1_fill.sdc $(ECO1_RESULTS)/6_final.sdc
@@ -86,6 +91,6 @@ $(ECO1_FINAL_ODB): $(ECO1_STAGE_ODB) $(ECO1_STAMPS)/finish.sha256
 $(ECO1_FINAL_GDS): $(ECO1_FINAL_ODB)
 	$(ECO1_ORFS_LAYOUT) do-gds
 
-# Scan flush of the final netlist
+# Flush the scan chains of the final netlist
 eco1-scan-flush: $(ECO1_FINAL_ODB)
 	$(MAKE) scan-flush NETLIST=$(ECO1_RESULTS)/6_final.v SCAN_FLUSH_BUILD=$(ECO1_BUILD)/scan_flush

@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import concurrent.futures
 import hashlib
 import itertools
 import json
@@ -24,6 +25,8 @@ BUFFER = re.compile(r"^(BUF|HB)")
 FLOP_SUFFIX = re.compile(r"\$_[A-Z0-9_]+_$")
 PATTERNS = 8192
 MASK = (1 << PATTERNS) - 1
+BLOCKS = 64
+PROOF_PART = 2000
 
 
 class ConeError(Exception):
@@ -60,10 +63,12 @@ def flatten(netlist, liberty, output):
 
 # Compile a Liberty function for whole words of patterns
 def word_function(cell):
+    order = sorted(cell.inputs)
+
     def text(tree):
         kind = tree[0]
         if kind == "name":
-            return f"v[{cell.inputs.index(tree[1])}]"
+            return f"v[{order.index(tree[1])}]"
         if kind == "constant":
             return "m" if tree[1] else "0"
         if kind == "not":
@@ -77,8 +82,7 @@ def word_function(cell):
 class Design:
     """Flat netlist with a structural signature and a simulated value of every bit."""
 
-    def __init__(self, path, label):
-        self.label = label
+    def __init__(self, path):
         data = json.loads(path.read_text())
         modules = data["modules"]
         top = modules["sac"]
@@ -145,9 +149,6 @@ class Design:
         if kind == "macro":
             return ("macro", name, pin, index)
         return None
-
-    def gate_of(self, bit):
-        return self.drivers[bit][1] if self.leaf(bit) is None else None
 
     # Visit the cone of a bit, inputs first
     # Iterative, since adder cones run deep; leaf_value gives each leaf's
@@ -216,43 +217,49 @@ class LeafWords:
     def __init__(self, seed=20261223):
         self.random = random.Random(seed)
         self.words = {}
+        self.densities = {}
 
-    # Mix dense and sparse patterns
-    # A quarter of the patterns hold bits mostly low and a quarter mostly
-    # high, so that decodes of wide fields such as addresses are hit.
+    # Draw dense and sparse patterns by bus
+    # The patterns come in blocks, and each block gives every bit of a bus
+    # the same density: half, one in sixteen or fifteen in sixteen. Decodes
+    # of wide fields such as addresses are then hit.
     def __call__(self, leaf):
         if leaf[0] == "constant":
             return MASK if leaf[1] == "1" else 0
         if leaf[0] == "undriven":
             return 0
         if leaf not in self.words:
-            quarter = PATTERNS // 4
+            group = re.sub(r"\[\d+\]", "", str(leaf[1])) + str(leaf[2:3])
+            if group not in self.densities:
+                self.densities[group] = [self.random.randrange(3) for _ in range(BLOCKS)]
             draw = self.random.getrandbits
-            dense = draw(2 * quarter)
-            sparse = draw(quarter) & draw(quarter) & draw(quarter) & draw(quarter)
-            full = draw(quarter) | draw(quarter) | draw(quarter) | draw(quarter)
-            self.words[leaf] = dense | (sparse << (2 * quarter)) | (full << (3 * quarter))
+            size = PATTERNS // BLOCKS
+            word = 0
+            for block, density in enumerate(self.densities[group]):
+                if density == 0:
+                    bits = draw(size)
+                elif density == 1:
+                    bits = draw(size) & draw(size) & draw(size) & draw(size)
+                else:
+                    bits = draw(size) | draw(size) | draw(size) | draw(size)
+                word |= bits << (block * size)
+            self.words[leaf] = word
         return self.words[leaf]
 
 
 class Prover:
-    """Equivalence of pairs of bits by Yosys, the registers cut."""
+    """Equivalence of pairs of bits by SAT sweeping in ABC, the registers cut."""
 
-    def __init__(self, old, new, liberty, work):
+    def __init__(self, old, new, liberty, work, jobs):
         self.old, self.new = old, new
+        self.jobs = jobs
         self.liberty = liberty
         self.work = work
         self.runs = 0
-        old_structures = {}
-        for bit in old.drivers:
-            old_structures.setdefault(old.structure(bit), bit)
-        self.shared = {value for value in (new.structure(bit) for bit in new.drivers) if value in old_structures}
 
-    # Write one side of the proof
-    # Leaves and bits of the same structure in both designs become inputs of
-    # the same name, so only the gates that differ are compared.
-    def side(self, design, targets, leaf_names):
-        inputs = collections.defaultdict(list)
+    # Collect the gates of a cone down to the leaves
+    def gather(self, design, targets):
+        leaves = {}
         cells = {}
         stack = list(targets)
         seen = set()
@@ -261,96 +268,115 @@ class Prover:
             if bit in seen or isinstance(bit, str):
                 continue
             seen.add(bit)
-            structure = design.structure(bit)
             leaf = design.leaf(bit)
-            if leaf is not None or structure in self.shared:
-                inputs[leaf_names.setdefault(structure, f"in_{len(leaf_names)}")].append(bit)
+            if leaf is not None:
+                leaves.setdefault(leaf, bit)
                 continue
             name = design.drivers[bit][1]
             if name not in cells:
                 cells[name] = design.cells[name]
-                for _, bits in design.inputs(design.cells[name]):
-                    stack.extend(bits)
+                for _, input_bits in design.inputs(design.cells[name]):
+                    stack.extend(input_bits)
+        return leaves, cells
 
-        # Give each input one driver
-        # A cell kept for one output may drive another that is an input, and
-        # two bits of one structure share an input, so those get buffers.
-        fresh = itertools.count(1 + max(b for b in design.drivers if isinstance(b, int)))
-        driven = {bit for bits in inputs.values() for bit in bits}
-        ports, written = {}, {}
-        for index, cell in enumerate(cells.values()):
-            connections = {pin: [next(fresh) if design.direction(cell, pin) == "output" and b in driven else b
-                                 for b in bits] for pin, bits in cell["connections"].items()}
-            written[f"$cell_{index}"] = {"type": cell["type"], "connections": connections,
-                                         "port_directions": design.directions[cell["type"]]}
-        for name, bits in inputs.items():
-            ports[name] = {"direction": "input", "bits": [bits[0]]}
-            for other in bits[1:]:
-                written[f"$alias_{other}"] = self.buffer(bits[0], other)
-        for index, bit in enumerate(targets):
+    # Write the miter of a part
+    # Both cones go into one module. Each leaf is one input, and each pair
+    # gives an output that is the difference of its two bits.
+    def write(self, pairs, source):
+        old_leaves, old_cells = self.gather(self.old, [o for o, _ in pairs])
+        new_leaves, new_cells = self.gather(self.new, [n for _, n in pairs])
+        offset = 1 + max(b for b in self.old.drivers if isinstance(b, int))
+        leaf_bits = {}
+        fresh = itertools.count(offset + 2 + max(b for b in self.new.drivers if isinstance(b, int)))
+
+        def old_bit(bit):
+            return bit
+
+        def new_bit(bit):
+            if isinstance(bit, str):
+                return bit
+            leaf = self.new.leaf(bit)
+            if leaf is not None and leaf in leaf_bits:
+                return leaf_bits[leaf]
+            return bit + offset
+
+        ports, cells = {}, {}
+        for leaf, bit in old_leaves.items():
+            leaf_bits[leaf] = bit
+        for leaf, bit in new_leaves.items():
+            leaf_bits.setdefault(leaf, bit + offset)
+        for index, (leaf, bit) in enumerate(sorted(leaf_bits.items(), key=repr)):
+            ports[f"leaf_{index}"] = {"direction": "input", "bits": [bit]}
+        for prefix, design, found, remap in (("old", self.old, old_cells, old_bit), ("new", self.new, new_cells, new_bit)):
+            for index, cell in enumerate(found.values()):
+                cells[f"${prefix}_{index}"] = {
+                    "type": cell["type"], "port_directions": design.directions[cell["type"]],
+                    "connections": {pin: [remap(b) for b in bits] for pin, bits in cell["connections"].items()}}
+        for index, (old, new) in enumerate(pairs):
             output = next(fresh)
-            ports[f"target_{index}"] = {"direction": "output", "bits": [output]}
-            written[f"$target_{index}"] = self.buffer(bit, output)
-        return ports, written, fresh
+            cells[f"$difference_{index}"] = {"type": "$_XOR_", "connections": {"A": [old_bit(old)], "B": [new_bit(new)],
+                                             "Y": [output]},
+                                             "port_directions": {"A": "input", "B": "input", "Y": "output"}}
+            ports[f"difference_{index}"] = {"direction": "output", "bits": [output]}
+        netnames = {name: {"bits": port["bits"]} for name, port in ports.items()}
+        source.write_text(json.dumps({"modules": {"miter": {"ports": ports, "cells": cells, "netnames": netnames}}}))
 
-    @staticmethod
-    def buffer(source, sink):
-        return {"type": "$_BUF_", "connections": {"A": [source], "Y": [sink]},
-                "port_directions": {"A": "input", "Y": "output"}}
+    # Prove one part
+    # SAT sweeping merges every pair of nodes it proves equal, so a
+    # difference that ends as constant zero is proved. One that does not is
+    # taken as a change.
+    def part(self, number, pairs):
+        source = self.work / f"proof_{self.runs}_{number}.json"
+        self.write(pairs, source)
+        aiger = source.with_suffix(".aig")
+        script = [f"read_liberty -ignore_miss_func {path}" for path in self.liberty
+                  if "_SEQ_" not in path.name and not MACRO.match(path.name)]
+        script += [f"read_json {source}", "hierarchy -top miter", "flatten -noscopeinfo", "techmap", "opt_clean",
+                   "aigmap", f"write_aiger -map {source.with_suffix('.map')} {aiger}"]
+        log = source.with_suffix(".log")
+        with open(log, "w") as handle:
+            if subprocess.run(["yosys", "-p", "; ".join(script)], stdout=handle, stderr=subprocess.STDOUT).returncode:
+                raise ConeError(f"yosys failed on the miter, see {log}")
+            swept = source.with_suffix(".blif")
+            command = f"read_aiger {aiger}; strash; fraig -C 20000; write_blif {swept}"
+            if subprocess.run(["yosys-abc", "-c", command], stdout=handle, stderr=subprocess.STDOUT).returncode:
+                raise ConeError(f"ABC failed on the miter, see {log}")
+        # Pair the swept outputs, in order, with the miter's
+        names = {}
+        for line in source.with_suffix(".map").read_text().splitlines():
+            fields = line.split()
+            if fields[0] == "output":
+                names[int(fields[1])] = fields[3]
+        if sorted(names) != list(range(len(pairs))):
+            raise ConeError(f"the miter has {len(names)} outputs for {len(pairs)} pairs, see {log}")
+        text = swept.read_text().replace("\\\n", " ")
+        outputs = re.search(r"^\.outputs (.*)$", text, re.M).group(1).split()
+        zero = set()
+        for signals, cover in re.findall(r"^\.names ([^\n]*)\n((?:[ 01-]+\n)*)", text, re.M):
+            signals = signals.split()
+            if len(signals) == 1 and cover.strip() in ("", "0"):
+                zero.add(signals[0])
+        proved = {int(names[index].split("_")[1]) for index, output in enumerate(outputs) if output in zero}
+        return proved
 
-    def prove(self, pairs):
-        """Return the indices of the pairs (old bit, new bit) that are not proved equal."""
+    # Prove the pairs in parts side by side
+    def prove_all(self, pairs):
+        """Return the indices of the pairs (old bit, new bit) that are proved equal."""
         if not pairs:
             return set()
         self.runs += 1
-        leaf_names = {}
-        sides = {}
-        for label, design, bits in (("gold", self.old, [o for o, _ in pairs]), ("gate", self.new, [n for _, n in pairs])):
-            sides[label] = self.side(design, bits, leaf_names)
-        names = set(leaf_names.values())
-        modules = {}
-        for label, (ports, cells, fresh) in sides.items():
-            for name in sorted(names - set(ports)):
-                ports[name] = {"direction": "input", "bits": [next(fresh)]}
-            modules[label] = {"ports": ports, "cells": cells,
-                              "netnames": {name: {"bits": port["bits"]} for name, port in ports.items()}}
-        source = self.work / f"proof_{self.runs}.json"
-        source.write_text(json.dumps({"modules": modules}))
-        commands = [f"read_liberty -ignore_miss_func {path}" for path in self.liberty if "_SEQ_" not in path.name
-                    and not MACRO.match(path.name)]
-        commands += [
-            f"read_json {source}",
-            "flatten -noscopeinfo gold gate",
-            "equiv_make gold gate equiv",
-            "select equiv",
-            "equiv_simple",
-            "equiv_status",
-        ]
-        log = self.work / f"proof_{self.runs}.log"
         started = time.monotonic()
-        with open(log, "w") as handle:
-            result = subprocess.run(["yosys", "-p", "; ".join(commands)], stdout=handle, stderr=subprocess.STDOUT)
-        if result.returncode:
-            raise ConeError(f"yosys failed in the proof, see {log}")
-        text = log.read_text()
-        found = re.search(r"Found (\d+) \$equiv cells in equiv:", text)
-        if not found or int(found.group(1)) != len(pairs):
-            raise ConeError(f"the proof compared {found.group(1) if found else 'no'} pairs of {len(pairs)}, see {log}")
-        failed = {int(index) for index in re.findall(r"Unproven \$equiv \S+ \\target_(\d+)_gold", text)}
-        step(f"proof {self.runs}: {len(pairs) - len(failed)} of {len(pairs)} pairs equal "
+        size = max(1, min(PROOF_PART, -(-len(pairs) // self.jobs)))
+        parts = [list(range(first, min(first + size, len(pairs)))) for first in range(0, len(pairs), size)]
+        proved = set()
+        with concurrent.futures.ThreadPoolExecutor(self.jobs) as pool:
+            futures = [pool.submit(self.part, number, [pairs[index] for index in part])
+                       for number, part in enumerate(parts)]
+            for part, future in zip(parts, futures):
+                proved |= {part[position] for position in future.result()}
+        step(f"proof {self.runs}: {len(proved)} of {len(pairs)} pairs equal, {len(parts)} parts "
              f"({time.monotonic() - started:.0f} s)")
-        return failed
-
-    def prove_all(self, pairs):
-        """Prove pairs until every one left is proved; equal pairs cut the later proofs, so a miss reruns."""
-        open_pairs = dict(enumerate(pairs))
-        while True:
-            keys = sorted(open_pairs)
-            failed = self.prove([open_pairs[key] for key in keys])
-            if not failed:
-                return set(open_pairs)
-            for index in failed:
-                del open_pairs[keys[index]]
+        return proved
 
 
 def compare(old, new, prover, functions, leaf_words):
@@ -390,7 +416,7 @@ def compare(old, new, prover, functions, leaf_words):
             changed.append(key)
     changed.sort()
 
-    # Outputs and macro inputs are not handled by the stage, so a change there stops it
+    # Stop on a changed output or macro input, which the stage does not handle
     others = []
     for port, entry in new.ports.items():
         if entry["direction"] == "output":
@@ -534,6 +560,7 @@ def main():
     parser.add_argument("--report", type=Path, required=True)
     parser.add_argument("--patch", type=Path, help="cells, nets and registers to copy into the layout")
     parser.add_argument("--prefix", default="eco1_", help="prefix of the copied cells and nets")
+    parser.add_argument("--jobs", type=int, default=4, help="proofs run side by side")
     arguments = parser.parse_args()
 
     started = time.monotonic()
@@ -544,7 +571,7 @@ def main():
             output = arguments.work / f"{label}.json"
             step(f"flattening {netlist}")
             flatten(netlist, arguments.liberty, output)
-            designs.append(Design(output, label))
+            designs.append(Design(output))
             step(f"{label}: {len(designs[-1].cells)} cells, {len(designs[-1].registers)} registers")
         old, new = designs
 
@@ -557,7 +584,7 @@ def main():
         functions = {name: word_function(cell) for name, cell in cells.items()}
 
         # Compare every register's cone
-        prover = Prover(old, new, arguments.liberty, arguments.work)
+        prover = Prover(old, new, arguments.liberty, arguments.work, arguments.jobs)
         changed, added, removed, others = compare(old, new, prover, functions, LeafWords())
         step(f"{len(changed)} changed registers, {len(added)} new, {len(removed)} removed")
         if others:
@@ -574,6 +601,7 @@ def main():
                  for key in changed + added}
         gates, leaves = set(), []
         if arguments.patch:
+            arguments.patch.parent.mkdir(parents=True, exist_ok=True)
             gates, leaves = write_patch(arguments.patch, old, new, changed, added, reuse, arguments.prefix)
             step(f"wrote {arguments.patch}: {len(gates)} gates, {len(changed) + len(added)} registers, "
                  f"{len(leaves)} leaf nets")
