@@ -54,6 +54,9 @@ Records of the runs that decided something are beside this table.
    grt-7      5045e3f     global route      -3.73       -17.03      not read  0         none   not read     fifth-full-pass
    route-6    5045e3f     detailed route    -20.82      not read    +4.40     0         0      not read     fifth-full-pass
    eco-6      5045e3f     change (swaps)    +5.76       0           +4.40     0         0      17,979       fifth-full-pass
+   route-7    5045e3f     detailed route    -20.82      not read    +4.40     0         0      not read     eco1-first
+   eco-7      5045e3f     change (swaps)    +5.76       0           +4.40     0         0      not read     eco1-first
+   eco1-1     5045e3f     ECO, stopped      -4.17 est.  not read    +7.20     not read  none   not read     eco1-first
    =========  ==========  ================  ==========  ==========  ========  ========  =====  ===========  =================================
 
 Area is the flow's design area (standard cells and macros); for ``eco-3``
@@ -64,4 +67,8 @@ router's patch wires ("lost"). Runs
 ``cts-4`` were trials of the tree alone on a copy of run ``place-4``, with
 slack read before repair. The RTL commit is the last commit that changed
 the RTL; the flow scripts of each run are those of the commits named in its
-record.
+record. Runs ``synth-7`` to ``grt-8``, which lead to ``route-7``, rebuilt
+release 1.0 from an empty build folder and gave the same hold buffers (654
+and 45) and the same 86 flavour swaps as ``synth-6`` to ``grt-7``. The ECO
+rows give the ECO stage's own estimates on the patched RTL's cones (the RTL
+commit is the release's; the patches are in ``eco/``).

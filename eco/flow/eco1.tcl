@@ -970,14 +970,22 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco1_drc.rpt -output_ma
 if {[info exists ::env(OR_SEED)]} {
   lappend route_args -or_seed $::env(OR_SEED)
 }
-for {set attempt 1} {$attempt <= 3} {incr attempt} {
+# The error the router returns names no pin, so the pins are read from
+# the stage's log, which the flow writes as the session runs.
+set route_log $::env(LOG_DIR)/6_0_eco1.log
+for {set attempt 1} {$attempt <= 5} {incr attempt} {
   set_thread_count $::env(NUM_CORES)
   if {![catch {detailed_route {*}$route_args} message]} {
     break
   }
   puts "ECO: detailed route stopped: $message"
-  if {![string match *DRT-1231* $message] || $attempt == 3} {
+  if {![string match *DRT-1231* $message] || $attempt == 5} {
     error $message
+  }
+  if {[file exists $route_log]} {
+    set handle [open $route_log]
+    append message " " [join [regexp -all -inline {Pin \S+ does not have access point} [read $handle]]]
+    close $handle
   }
   set stuck 0
   foreach word [regexp -all -inline {[^\s()'",]+} $message] {
