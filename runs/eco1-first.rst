@@ -84,7 +84,11 @@ same pin. The pin is a scan enable of a release flop, on a release net
 whose wires were destroyed because one of the new scan-enable buffers
 joined it: every pin of such a net needs its access again among the wires
 that stay. ``eco1-2`` reads the pins from the stage's log and allows five
-attempts. Its outcome is below.
+attempts. In ``eco1-2`` the first attempt stopped on the same pin, the
+stage destroyed the wires of the 5 nets of that flop and routed again, and
+the second attempt passed 20% of its first iteration without the error.
+The run was still in that iteration when the work was committed, so its
+end (violations, run time) is not known.
 
 Not yet run
 -----------
