@@ -18,11 +18,12 @@ include scripts/scan_flush/scan_flush.mk
 include flow/views.mk
 include scripts/views_check/views_check.mk
 include eco/eco.mk
+include tests/units/units.mk
 
 # Run the landing checks
 # The function group, the RTL checks and the flow are independent, and so are
 # the checks of the placed database, so make -j runs them side by side.
-test: model-test signoff-function eco1-function rtl-checks placed-checks
+test: model-test signoff-function eco1-function rtl-checks placed-checks unit-benches eco1-unit-benches
 
 # Run the project's checks of the RTL
 rtl-checks:
