@@ -162,6 +162,43 @@ proc constraint_values {file} {
   close $channel
   return $values
 }
+# Sort the timing groups of each pin
+# write_timing_model gives a pin's groups in an order that changes from run
+# to run (rst_reg_n has a setup arc to each clock), so the groups are put in
+# the order of their related pin and timing type to make the view repeat.
+proc sort_timing_groups {lines} {
+  set output {}
+  set count [llength $lines]
+  for {set index 0} {$index < $count} {} {
+    if {![regexp {^(\s*)timing\(\)\s*\{\s*$} [lindex $lines $index] -> indent]} {
+      lappend output [lindex $lines $index]
+      incr index
+      continue
+    }
+    set groups {}
+    while {$index < $count && [regexp {^(\s*)timing\(\)\s*\{\s*$} [lindex $lines $index] -> inner]
+           && $inner eq $indent} {
+      set last [lsearch -start $index -exact $lines "$indent\}"]
+      if {$last < 0} {
+        error "A timing group without its closing brace at line [expr {$index + 1}]"
+      }
+      set group [lrange $lines $index $last]
+      set key ""
+      foreach line $group {
+        if {[regexp {^\s*(related_pin|timing_type) : (.*);} $line -> field value]} {
+          append key "$field=$value "
+        }
+      }
+      lappend groups [list "$key[join $group \n]" $group]
+      set index [expr {$last + 1}]
+    }
+    foreach group [lsort -index 0 $groups] {
+      lappend output {*}[lindex $group 1]
+    }
+  }
+  return $output
+}
+
 if {$derate ne ""} {
   set name [file rootname [file tail $liberty]]
   write_timing_model -library_name $name -cell_name sac $liberty.derated
@@ -200,7 +237,7 @@ if {$derate ne ""} {
     lappend output $line
   }
   set channel [open $liberty w]
-  puts $channel [join $output \n]
+  puts $channel [join [sort_timing_groups $output] \n]
   close $channel
   file delete $liberty.derated
   puts "Views: wrote [file tail $liberty], $replaced constraint tables derated"
