@@ -78,7 +78,7 @@ it covers the extent of the macro's supply shapes.
    ================================  ========================================
 
 The die of run ``route-4`` is 2:1 (265.14 um against twice 132.57 um), and
-its area is within the 40,000 um2 of the specification's limits.
+its area of 35,150 um2 is within the 35,200 um2 of the specification's limits.
 
 Power
 -----

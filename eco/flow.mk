@@ -8,6 +8,7 @@ ECO1_RESULTS = $(ECO1_SAC)/results/asap7/sac/eco1
 ECO1_REPORTS = $(ECO1_SAC)/reports/asap7/sac/eco1
 ECO1_SYNTH = $(ECO1_SYNTH_RESULTS)/1_2_yosys.v
 ECO1_CONES = $(ECO1_RESULTS)/6_0_cones.txt
+ECO1_CHANGE_ODB = $(ECO1_RESULTS)/6_0_eco1.odb
 ECO1_STAGE_ODB = $(ECO1_RESULTS)/6_1_fill.odb
 ECO1_FINAL_ODB = $(ECO1_RESULTS)/6_final.odb
 ECO1_FINAL_GDS = $(ECO1_RESULTS)/6_final.gds
@@ -25,10 +26,11 @@ ECO1_LIBERTY = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ
 	$(wildcard $(ECO1_NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))) \
 	$(foreach macro,fakeram7_64x256 fakeram7_256x32 fakeregfile_64x64,$(ECO1_NLDM)/$(macro).lib)
 
-.PHONY: eco1-synth eco1-cones eco1-stage eco1-final eco1-scan-flush
+.PHONY: eco1-synth eco1-cones eco1-change eco1-stage eco1-final eco1-scan-flush
 
 eco1-synth: $(ECO1_SYNTH)
 eco1-cones: $(ECO1_CONES)
+eco1-change: $(ECO1_CHANGE_ODB)
 eco1-stage: $(ECO1_STAGE_ODB)
 eco1-final: $(ECO1_FINAL_ODB) $(ECO1_FINAL_GDS)
 
@@ -53,9 +55,14 @@ $(ECO1_STAMPS)/cones.sha256: sac-force | $(ECO1_SYNTH)
 	@test -f $(ECO1_RELEASE_SYNTH) || { echo "the release's synthesis $(ECO1_RELEASE_SYNTH) is missing"; exit 1; }
 	$(call eco1_stamp,eco/flow/changed_cones.py $(ECO1_RELEASE_SYNTH) $(ECO1_SYNTH) $(ECO1_LIBERTY),cones)
 
-$(ECO1_STAMPS)/stage.sha256: sac-force | $(ECO1_CONES)
+$(ECO1_STAMPS)/change.sha256: sac-force | $(ECO1_CONES)
 	@test -f $(FINAL_ODB) || { echo "the release's final database $(FINAL_ODB) is missing"; exit 1; }
-	$(call eco1_stamp,$(SAC_COMMON) $(wildcard eco/flow/*.tcl) $(ECO1_CONES) $(FINAL_ODB),$(ECO1_ORFS_LAYOUT))
+	$(call eco1_stamp,$(SAC_COMMON) eco/flow/eco1_change.tcl $(ECO1_CONES) $(FINAL_ODB),$(ECO1_ORFS_LAYOUT))
+
+# The routing stage's database is hashed through the change stage's stamp,
+# which names every input that made it.
+$(ECO1_STAMPS)/route.sha256: sac-force | $(ECO1_CHANGE_ODB)
+	$(call eco1_stamp,$(SAC_COMMON) eco/flow/eco1_route.tcl $(ECO1_STAMPS)/change.sha256,$(ECO1_ORFS_LAYOUT))
 
 $(ECO1_STAMPS)/finish.sha256: sac-force
 	$(call eco1_stamp,$(SAC_COMMON) flow/route.mk,$(ECO1_ORFS_LAYOUT))
@@ -75,12 +82,20 @@ $(ECO1_CONES): $(ECO1_STAMPS)/cones.sha256
 		--report $(ECO1_REPORTS)/6_0_cones.rpt --patch $@ --jobs $(NUM_CORES)
 
 # Change the release's final database
+# Splice, placement, clock, scan and repair end with the incremental global
+# route and the wires of the changed nets destroyed.
+$(ECO1_CHANGE_ODB): $(ECO1_STAMPS)/change.sha256
+	rm -f $@
+	$(ECO1_ORFS_LAYOUT) run RUN_SCRIPT=$(CURDIR)/eco/flow/eco1_change.tcl RUN_LOG_NAME_STEM=6_0_eco1_change \
+		SAC_ECO1_START=$(FINAL_ODB) SAC_ECO1_CONES=$(ECO1_CONES)
+	@test -f $@
+
+# Route the change in detail
 # The stage writes its database as the fill stage's result of the eco1
 # variant, so the flow's last steps follow as in the release.
-$(ECO1_STAGE_ODB): $(ECO1_STAMPS)/stage.sha256
+$(ECO1_STAGE_ODB): $(ECO1_STAMPS)/route.sha256
 	rm -f $@
-	$(ECO1_ORFS_LAYOUT) run RUN_SCRIPT=$(CURDIR)/eco/flow/eco1.tcl RUN_LOG_NAME_STEM=6_0_eco1 \
-		SAC_ECO1_START=$(FINAL_ODB) SAC_ECO1_CONES=$(ECO1_CONES)
+	$(ECO1_ORFS_LAYOUT) run RUN_SCRIPT=$(CURDIR)/eco/flow/eco1_route.tcl RUN_LOG_NAME_STEM=6_0_eco1_route
 	@test -f $@
 
 # Write the final report and GDS

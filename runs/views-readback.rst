@@ -279,3 +279,49 @@ The model is at most 8.5 ps optimistic (``res_*`` setup at SS), against the
 20 ps that the check allows. The flat views agree with the sign-off run
 within 0.2 ps. The shift mode's constraints view and the scan and reset
 ports were not timed from the views.
+
+Read-back of release 1.0's views
+--------------------------------
+
+Run ``readback-5`` read back the views of the rebuilt release (``route-7``,
+whose database equals that of ``route-6``; the models say ``route-6``)
+against the flat timing of the record run ``signoff-9`` on the same build.
+The LEF and both Liberty models that it read equal the committed ones (the
+sign-off command's rebuilt check passed on them). Every item passed:
+
+.. code-block:: text
+
+   views_check: PASS lef die area: 35149.6 um2 (at most 35200 um2)
+   views_check: PASS lef pin order: 219 of 219 pins west to east in the Ports table's order
+   views_check: PASS gds pin labels: 221 of 221 LEF pins labelled
+   views_check: PASS lib SS res_* setup: model 287.0 ps at res_error, flat 278.2 ps at res_error, difference +8.8 ps (at most 20)
+   views_check: PASS lib SS reg_* out setup: model 4785.4 ps at reg_ack, flat 4775.2 ps at reg_ack, difference +10.2 ps (at most 20)
+   views_check: PASSED, logs in /work/main/build/checks/views_check
+
+.. table:: Worst port slack, model and flat views of route-6 against flat run signoff-9 (ps)
+
+   ==========  =====  ========  ==========  =======  ========  ==========  =======
+   Ports       Check  SS model  SS views    SS flat  FF model  FF views    FF flat
+   ==========  =====  ========  ==========  =======  ========  ==========  =======
+   obj_*       setup  320.2     320.8       320.4    438.5     435.8       435.7
+   obj_*       hold   69.1      64.1        63.9     18.2      18.3        18.0
+   res_*       setup  287.0     277.9       278.2    377.9     376.3       376.4
+   res_*       hold   105.3     98.3        98.4     54.1      47.6        47.8
+   reg_* in    setup  4583.0    4584.6      4584.6   4749.0    4747.1      4746.9
+   reg_* in    hold   41.4      35.7        35.7     10.5      9.0         9.2
+   reg_* out   setup  4785.4    4775.2      4775.2   4881.1    4877.6      4877.8
+   reg_* out   hold   99.6      98.2        98.2     48.1      46.2        46.0
+   ==========  =====  ========  ==========  =======  ========  ==========  =======
+
+The model is at most 10.2 ps optimistic (``reg_ack`` setup at SS), against
+the 20 ps that the check allows, and the flat views agree with the sign-off
+run within 0.4 ps. As before, the shift mode's constraints view and the
+scan and reset ports were not timed from the views.
+
+Before this run the rebuilt check of ``signoff-9`` failed on both Liberty
+models although every value matched: ``write_timing_model`` had written
+the two setup arcs of ``rst_reg_n`` (to ``clk_reg`` and to ``clk_core``)
+in the other order. ``flow/views_timing.tcl`` now sorts each pin's timing
+groups by related pin and timing type, the committed models were rewritten
+in that order, and the rebuilt check passed on them
+(``signoff run signoff/sac.toml --only rebuilt,lock``).

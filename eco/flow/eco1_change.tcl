@@ -961,157 +961,35 @@ foreach net [$block getNets] {
 }
 puts "ECO: wires of [llength $rerouted] nets destroyed for routing"
 
-# Route in detail
-# DRT-1231 can stop the router on a pin next to a new cell whose net kept
-# its wires; those nets lose their wires too and the route runs again.
-file delete -force $::env(REPORTS_DIR)/6_0_eco1_drc.rpt
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco1_drc.rpt -output_maze $::env(RESULTS_DIR)/eco1_maze.log \
-  -verbose 1]
-if {[info exists ::env(OR_SEED)]} {
-  lappend route_args -or_seed $::env(OR_SEED)
-}
-# The error the router returns names no pin, so the pins are read from
-# the stage's log, which the flow writes as the session runs.
-set route_log $::env(LOG_DIR)/6_0_eco1.log
-for {set attempt 1} {$attempt <= 5} {incr attempt} {
-  set_thread_count $::env(NUM_CORES)
-  if {![catch {detailed_route {*}$route_args} message]} {
-    break
-  }
-  puts "ECO: detailed route stopped: $message"
-  if {![string match *DRT-1231* $message] || $attempt == 5} {
-    error $message
-  }
-  if {[file exists $route_log]} {
-    set handle [open $route_log]
-    append message " " [join [regexp -all -inline {Pin \S+ does not have access point} [read $handle]]]
-    close $handle
-  }
-  set stuck 0
-  foreach word [regexp -all -inline {[^\s()'",]+} $message] {
-    set inst [$block findInst [file dirname $word]]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst $word]
-    }
-    if {$inst eq "NULL"} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [signal_net $net] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        lappend rerouted $net
-        incr stuck
-      }
-    }
-  }
-  puts "ECO: wires of $stuck more nets destroyed"
-}
-for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
-  repair_antennas
-  detailed_route {*}$route_args
-}
-
-# Count the router's violations
-set route_violations 0
-if {[file exists $::env(REPORTS_DIR)/6_0_eco1_drc.rpt]} {
-  set stream [open $::env(REPORTS_DIR)/6_0_eco1_drc.rpt]
-  while {[gets $stream line] >= 0} {
-    if {[regexp {^\s*violation type:} $line]} {
-      incr route_violations
-    }
-  }
-  close $stream
-}
-puts "ECO: $route_violations violations left by detailed routing"
-
-# Put the release's fillers back where no new cell stands
-set occupied [dict create]
-foreach inst [$block getInsts] {
-  if {![dict exists $release_cells [$inst getName]]} {
-    set box [$inst getBBox]
-    dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
-  }
-}
-set restored 0
-foreach filler $fillers {
-  lassign $filler name master orient location status
-  set master [$db findMaster $master]
-  lassign $location x y
-  set x_max [expr {$x + [$master getWidth]}]
-  set free 1
-  if {[dict exists $occupied $y]} {
-    foreach span [dict get $occupied $y] {
-      if {[lindex $span 0] < $x_max && [lindex $span 1] > $x} {
-        set free 0
-        break
-      }
-    }
-  }
-  if {$free} {
-    set inst [odb::dbInst_create $block $master $name]
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus $status
-    incr restored
-  }
-}
-set fillers_removed [expr {[llength $fillers] - $restored}]
-puts "ECO: $restored release fillers put back, $fillers_removed gave way to new cells"
-
-# Fill the rest and connect the supplies
-filler_placement -prefix ECO1_FILLER_ $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-# Give the release back its placement status
-# The release stays locked through antenna repair, whose legalization would
-# move it otherwise.
-set moved_cells 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $release_cells $name]} {
-    $inst setPlacementStatus [lindex [dict get $release_cells $name] 1]
-    if {[$inst getLocation] ne [lindex [dict get $release_cells $name] 2]} {
-      incr moved_cells
-    }
-  }
-}
-if {$moved_cells} {
-  utl::error FLW 970 "$moved_cells release cells moved"
-}
-
-# Write the fill stage's result of the variant
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-
-# Report the change
-set rerouted [lsort -unique $rerouted]
-set seconds [expr {[clock seconds] - $started}]
+# Write the changed database for the routing stage
+# What the routing stage needs of the release and of the change goes into a
+# Tcl file beside it: the release cells' masters and places, the fillers,
+# the nets to route and the counts for the report.
+write_db $::env(RESULTS_DIR)/6_0_eco1.odb
+set stream [open $::env(RESULTS_DIR)/6_0_eco1_state.tcl w]
+puts $stream [list set release_cells $release_cells]
+puts $stream [list set fillers $fillers]
+puts $stream [list set rerouted_names [lmap net $rerouted {$net getName}]]
+puts $stream [list set signal_nets $signal_nets]
+puts $stream [list set change_seconds [expr {[clock seconds] - $started}]]
 set report [list \
   "Trigger counter ECO on $::env(SAC_ECO1_START)" \
   [format "cells added: %d (%d gates and %d flops of the cones, %d load, %d clock and %d scan-enable buffers, %d hold buffers, %d by sizing repair)" \
     $added_cells $copied_gates [llength $new_flops] $load_buffers [llength $clock_buffers] [llength $groups] $hold_buffers \
     [expr {$added_cells - [llength $new_cells] - $hold_buffers}]] \
-  "cells removed: $removed_release release gates that drove nothing, $fillers_removed release fillers under new cells" \
+  "cells removed: $removed_release release gates that drove nothing" \
   "release gates kept without loads, for nets under 50 ps of setup slack: $kept_cells" \
   "cells resized: $resized_cells release cells, $resized_new copied cells" \
-  "release cells moved: $moved_cells" \
   "new scan flops: [llength $new_flops], changed registers: $changed_flops" \
-  [format "nets rerouted: %d of %d signal nets (%.2f%%)" [llength $rerouted] $signal_nets \
-    [expr {100.0 * [llength $rerouted] / $signal_nets}]] \
   "scan chains: [join [lmap chain $chains {llength $chain}] {, }] flops, new runs in chains [join $used {, }]" \
   "new clock buffers: [llength $clock_buffers], each on its own clk_core leaf" \
   [format "release endpoints under 10 ps that lost over 1 ps: %d (up to %.2f ps), new violations: %d" \
-    $worse $worst_loss $violations] \
-  "detailed route violations: $route_violations" \
-  [format "run time: %d min %d s" [expr {$seconds / 60}] [expr {$seconds % 60}]]]
+    $worse $worst_loss $violations]]
 foreach corner $::env(CORNERS) {
   lappend report [format "estimate after repair, corner %s: setup WNS %.2f ps, hold WNS %.2f ps" $corner \
     [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
 }
-set stream [open $::env(RESULTS_DIR)/6_0_eco1_report.txt w]
-puts $stream [join $report "\n"]
+puts $stream [list set change_report $report]
 close $stream
 foreach line $report {
   puts "ECO: $line"

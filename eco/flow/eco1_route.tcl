@@ -1,0 +1,220 @@
+# Trigger counter ECO, detailed routing and fill
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set started [clock seconds]
+set_thread_count $::env(NUM_CORES)
+read_db $::env(RESULTS_DIR)/6_0_eco1.odb
+source $::env(RESULTS_DIR)/6_0_eco1_state.tcl
+set block [ord::get_db_block]
+set db [ord::get_db]
+puts "ECO: read the changed database, [llength $rerouted_names] nets to route"
+
+# Read the constraints with the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SAC_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Test for a signal net, clock nets included
+proc signal_net {net} {
+  return [expr {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}}]
+}
+set rerouted $rerouted_names
+
+# Route the changed nets in detail
+# The router's own schedule follows its first pass with two more over the
+# whole die, each about 25 minutes in the release's route. Its incremental
+# pass (mode 4) routes only the nets without wires and keeps every other
+# wire, and the repair passes after it (mode 0) work only around a violation.
+proc route_changed_nets {round} {
+  set_thread_count $::env(NUM_CORES)
+  detailed_route -single_step_dr -verbose 1
+  drt::detailed_route_step_drt 7 0 3 8 0 8 0.95 4 1
+  set marker_cost 32
+  for {set step 0} {$step < 42} {incr step} {
+    set violations [drt::detailed_route_num_drvs]
+    puts "ECO: routing round $round, pass $step, $violations violations"
+    if {$violations == 0} {
+      break
+    }
+    if {$step > 0 && $step % 7 == 0} {
+      set marker_cost [expr {$marker_cost * 2}]
+    }
+    drt::detailed_route_step_drt 7 [expr {-($step % 7)}] 8 8 $marker_cost 8 0.95 0 1
+  }
+  drt::step_end
+  return $violations
+}
+
+# Route again after DRT-1231
+# A kept release net that reaches a flop's SE pin only on the pin's M2 shape
+# (sum[15] of u_group_sum in group 3 in runs eco1-1 and eco1-3) stops the
+# first pass with DRT-1231, although pin access finds the pin's access
+# point. Routing that net again from its pins cured it on a cut-out window
+# of the database, so its wire is destroyed and the route repeated. The
+# error returns no pin name, so the pins are read from the stage's log.
+set handled_pins {}
+proc route_with_retries {round} {
+  global rerouted handled_pins
+  set log $::env(LOG_DIR)/6_0_eco1_route.log
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {route_changed_nets $round} result]} {
+      return $result
+    }
+    if {![string match *DRT-1231* $result] || $attempt == 8} {
+      error $result
+    }
+    set stream [open $log]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $stream]]
+    close $stream
+    set cleared 0
+    foreach {line pin} $pins {
+      if {$pin in $handled_pins} {
+        continue
+      }
+      lappend handled_pins $pin
+      set iterm [[ord::get_db_block] findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
+        error "DRT-1231 on $pin, whose net has no wire to clear"
+      }
+      odb::dbWire_destroy [[$iterm getNet] getWire]
+      lappend rerouted [[$iterm getNet] getName]
+      incr cleared
+      puts "ECO: DRT-1231 on $pin, the wire of [[$iterm getNet] getName] destroyed"
+    }
+    if {!$cleared} {
+      error "DRT-1231 again on pins already cleared"
+    }
+  }
+}
+
+# Destroy the wires of nets whose pins changed since a list was taken
+proc destroy_changed_wires {pins_before} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![signal_net $net]} {
+      continue
+    }
+    set name [$net getName]
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} {
+      continue
+    }
+    lappend names $name
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  return $names
+}
+
+# List the pins of a net as one string
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [join [lsort $pins]]
+}
+
+set route_violations [route_with_retries 1]
+puts "ECO: $route_violations violations left by detailed routing"
+
+# Repair antennas with diodes
+# Each diode joins a routed net, so that net alone is routed again.
+set antenna_violations [check_antennas]
+set antenna_before $antenna_violations
+for {set round 2} {$round <= 4 && $antenna_violations > 0} {incr round} {
+  set pins_before [dict create]
+  foreach net [$block getNets] {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+  repair_antennas -diode_only
+  set diode_nets [destroy_changed_wires $pins_before]
+  lappend rerouted {*}$diode_nets
+  puts "ECO: diodes on [llength $diode_nets] nets"
+  set route_violations [route_with_retries $round]
+  set antenna_violations [check_antennas]
+}
+puts "ECO: antenna violations $antenna_before before repair, $antenna_violations after"
+puts "ECO: $route_violations violations left by detailed routing and antenna repair"
+
+# Put the release's fillers back where no new cell stands
+set occupied [dict create]
+foreach inst [$block getInsts] {
+  if {![dict exists $release_cells [$inst getName]]} {
+    set box [$inst getBBox]
+    dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+set restored 0
+foreach filler $fillers {
+  lassign $filler name master orient location status
+  set master [$db findMaster $master]
+  lassign $location x y
+  set x_max [expr {$x + [$master getWidth]}]
+  set free 1
+  if {[dict exists $occupied $y]} {
+    foreach span [dict get $occupied $y] {
+      if {[lindex $span 0] < $x_max && [lindex $span 1] > $x} {
+        set free 0
+        break
+      }
+    }
+  }
+  if {$free} {
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus $status
+    incr restored
+  }
+}
+set fillers_removed [expr {[llength $fillers] - $restored}]
+puts "ECO: $restored release fillers put back, $fillers_removed gave way to new cells"
+
+# Fill the rest and connect the supplies
+filler_placement -prefix ECO1_FILLER_ $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# Give the release back its placement status
+# The release stays locked through antenna repair, whose legalization would
+# move it otherwise.
+set moved_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $release_cells $name]} {
+    $inst setPlacementStatus [lindex [dict get $release_cells $name] 1]
+    if {[$inst getLocation] ne [lindex [dict get $release_cells $name] 2]} {
+      incr moved_cells
+    }
+  }
+}
+if {$moved_cells} {
+  utl::error FLW 970 "$moved_cells release cells moved"
+}
+
+# Write the fill stage's result of the variant
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# Report the change
+set rerouted [lsort -unique $rerouted]
+set seconds [expr {[clock seconds] - $started}]
+set report [linsert $change_report end \
+  "release fillers under new cells: $fillers_removed" \
+  "release cells moved: $moved_cells" \
+  [format "nets rerouted: %d of %d signal nets (%.2f%%)" [llength $rerouted] $signal_nets \
+    [expr {100.0 * [llength $rerouted] / $signal_nets}]] \
+  "detailed route violations: $route_violations, antenna violations $antenna_before before repair and $antenna_violations after" \
+  [format "run time: change %d min %d s, routing %d min %d s" [expr {$change_seconds / 60}] [expr {$change_seconds % 60}] \
+    [expr {$seconds / 60}] [expr {$seconds % 60}]]]
+set stream [open $::env(RESULTS_DIR)/6_0_eco1_report.txt w]
+puts $stream [join $report "\n"]
+close $stream
+foreach line $report {
+  puts "ECO: $line"
+}
