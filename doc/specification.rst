@@ -736,8 +736,12 @@ Routing is incremental. Global routing starts in its incremental mode, the
 wires of every net whose pins changed are destroyed (new nets, nets with
 added or removed pins), and global routing ends incrementally, so only
 those nets get new guides. Detailed routing then routes them against the
-wires that stay, and filler cells and the supply connections are added
-again. Setup and hold are repaired on the changed paths only: the cells of
+wires that stay, one pass at a time: a first pass that routes only the
+nets without wires, then repair passes, each working only around a
+violation and ripping up the nets there, until none is left. The router's
+own schedule would sweep the whole die in three full passes. Antenna
+diodes, where needed, join routed nets, and only those nets are routed
+again. Filler cells and the supply connections are then added again. Setup and hold are repaired on the changed paths only: the cells of
 release 1.0 are marked do-not-touch, so repair can size and buffer only
 the new cells and nets. The slack of every endpoint of release 1.0 is
 compared before and after in both modes at both corners. The stage reports

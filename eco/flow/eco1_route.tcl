@@ -119,6 +119,154 @@ proc net_pins {net} {
   return [join [lsort $pins]]
 }
 
+# Read the shapes of a net's wire
+# Segments and vias as boxes on their metal layer, a via on both. Patches
+# are left out.
+proc wire_shapes {wire} {
+  if {![info exists ::wire_decoder]} {
+    set ::wire_decoder [odb::dbWireDecoder]
+  }
+  set decoder $::wire_decoder
+  $decoder begin $wire
+  set shapes {}
+  set layer ""
+  set point ""
+  while {1} {
+    set op [$decoder next]
+    if {$op == $::odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT \
+        $::odb::dbWireDecoder_VWIRE]} {
+      set layer [[$decoder getLayer] getName]
+      set point ""
+    } elseif {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
+      if {$op == $::odb::dbWireDecoder_POINT} {
+        set next [lrange [$decoder getPoint] 0 1]
+      } else {
+        set next [lrange [$decoder getPoint_ext] 0 1]
+      }
+      if {$point eq ""} {
+        set point $next
+      }
+      lassign $point x0 y0
+      lassign $next x1 y1
+      lappend shapes [list $layer [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]]
+      set point $next
+    } elseif {$op == $::odb::dbWireDecoder_VIA || $op == $::odb::dbWireDecoder_TECH_VIA} {
+      if {$op == $::odb::dbWireDecoder_VIA} {
+        set via [$decoder getVia]
+      } else {
+        set via [$decoder getTechVia]
+      }
+      set bottom [[$via getBottomLayer] getName]
+      set top [[$via getTopLayer] getName]
+      lassign $point x y
+      lappend shapes [list $bottom $x $y $x $y] [list $top $x $y $x $y]
+      set layer [expr {$layer eq $bottom ? $top : $bottom}]
+    }
+  }
+  return $shapes
+}
+
+# Find the kept wires that meet a pin across a worker's edge
+# The first pass cuts the die into workers of 7 global-route cells from the
+# origin. A pin whose access point lies within reach of a worker's edge,
+# while its net's wire touches the pin on the other side of that edge,
+# leaves the worker without the access point holding a piece of the net at
+# the pin, and the router stops there with DRT-1231. The release wire of
+# net35732 ends at x = 139.650 um, a worker edge, 3 nm short of the access
+# point of the SE pin of sum[15] in u_group_sum of group 3, and a window
+# cut out of the database stopped there and routed once that wire was
+# cleared.
+proc nets_at_worker_edges {step reach} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![signal_net $net] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set shapes ""
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      set left [$box xMin]
+      set bottom [$box yMin]
+      set right [$box xMax]
+      set top [$box yMax]
+      set edge_x [expr {($left / $step + 1) * $step}]
+      set edge_y [expr {($bottom / $step + 1) * $step}]
+      if {$edge_x >= $right && $edge_y >= $top} {
+        continue
+      }
+      set points [$iterm getPrefAccessPoints]
+      if {[llength $points] == 0} {
+        continue
+      }
+
+      # place the access point on the die
+      set inst [$iterm getInst]
+      lassign [$inst getLocation] origin_x origin_y
+      lassign [[lindex $points 0] getPoint] x y
+      if {[$inst getOrient] in {MY R180}} {
+        set x [expr {[[$inst getMaster] getWidth] - $x}]
+      }
+      if {[$inst getOrient] in {MX R180}} {
+        set y [expr {[[$inst getMaster] getHeight] - $y}]
+      }
+      set x [expr {$origin_x + $x}]
+      set y [expr {$origin_y + $y}]
+
+      # take the part of the pin across the edge from the access point
+      set parts {}
+      if {$edge_x < $right && abs($x - $edge_x) <= $reach} {
+        lappend parts [expr {$x > $edge_x ? [list $left $bottom $edge_x $top] : [list $edge_x $bottom $right $top]}]
+      }
+      if {$edge_y < $top && abs($y - $edge_y) <= $reach} {
+        lappend parts [expr {$y > $edge_y ? [list $left $bottom $right $edge_y] : [list $left $edge_y $right $top]}]
+      }
+      if {[llength $parts] == 0} {
+        continue
+      }
+      if {$shapes eq ""} {
+        set shapes [wire_shapes [$net getWire]]
+      }
+      set hit 0
+      foreach part $parts {
+        lassign $part part_left part_bottom part_right part_top
+        foreach shape $shapes {
+          lassign $shape layer shape_left shape_bottom shape_right shape_top
+          if {$shape_left <= $part_right && $shape_right >= $part_left
+              && $shape_bottom <= $part_top && $shape_top >= $part_bottom} {
+            set hit 1
+            break
+          }
+        }
+        if {$hit} {
+          break
+        }
+      }
+      if {$hit} {
+        lappend found [list $net "[$inst getName]/[[$iterm getMTerm] getName]"]
+        break
+      }
+    }
+  }
+  return $found
+}
+
+# Clear the kept wires at the workers' edges
+set_thread_count $::env(NUM_CORES)
+pin_access
+set grid_x [[$block getGCellGrid] getGridX]
+set worker_step [expr {7 * ([lindex $grid_x 1] - [lindex $grid_x 0])}]
+set edge_nets [nets_at_worker_edges $worker_step 10]
+foreach item $edge_nets {
+  lassign $item net pin
+  puts "ECO: wire of [$net getName] cleared at $pin"
+  odb::dbWire_destroy [$net getWire]
+  lappend rerouted [$net getName]
+}
+puts "ECO: [llength $edge_nets] kept wires cleared at the edges of workers of [expr {$worker_step / 1000.0}] um"
+
 set route_violations [route_with_retries 1]
 puts "ECO: $route_violations violations left by detailed routing"
 

@@ -1,0 +1,128 @@
+ECO 1, detailed routing
+=======================
+
+This record follows ``runs/eco1-first.rst``. The ECO stage is now two
+stages that make saves and reruns on their own:
+
+.. table:: The two stages of the ECO
+
+   ==========================  ================================  ============================================
+   Stage                       Script                            Result
+   ==========================  ================================  ============================================
+   change (``eco1-change``)    ``eco/flow/eco1_change.tcl``      ``6_0_eco1.odb`` and ``6_0_eco1_state.tcl``
+   route (``eco1-stage``)      ``eco/flow/eco1_route.tcl``       ``6_1_fill.odb`` of the ``eco1`` variant
+   ==========================  ================================  ============================================
+
+The change stage ends with the incremental global route and the wires of
+the changed nets destroyed. Its state file carries what the route stage
+needs of the release (masters, places and status of the release cells, the
+fillers) and the counts for the report. A failure in detailed routing now
+repeats only the route stage. The change stage of run ``eco1-3`` took
+about 10 minutes and gave the same figures as ``eco1-1`` (1,763 cells
+added, 653 removed, 2,704 nets to route, chains 1,015, 1,015, 1,016 and
+1,015).
+
+What the router rips up
+-----------------------
+
+In ``eco1-1`` and ``eco1-2`` the first iteration of ``detailed_route``
+advanced 10% in about two minutes and grew to 30 GB, as in the release's
+full route (``route-7``: 26.6 minutes for iteration 0, then about as long
+for each of iterations 1 and 2). To see which nets the router changes, a
+window of 30 by 20 um was cut out of the final database of ``route-7``
+(6,479 cells, 2,852 nets inside it, every net that left the window
+removed), the wires of 40 of its nets were destroyed, and the window was
+routed in several ways. The DEF of each result was compared with the DEF
+before the route, net by net.
+
+.. table:: Routing 40 destroyed nets in a window of route-7 (4 threads)
+
+   ===================================================  ========  ==========  =================
+   Router                                               Time (s)  Rerouted    Other nets changed
+   ===================================================  ========  ==========  =================
+   ``detailed_route``, its own schedule                 178       40          0
+   the same, every other net do-not-touch               174       40          0
+   first pass only, rip-up mode 2                       52        0           0
+   first pass only, rip-up mode 4                       123       40          0
+   first pass in mode 4, then repair passes in mode 0   91        40          9
+   ===================================================  ========  ==========  =================
+
+The router keeps every wire that it did not have to route. Its own
+schedule spends most of its time in the first three iterations, which each
+sweep the whole die (57, 45 and 5 s in the window, 17, 2 and 3
+violations), so on the whole database they would take about an hour and a
+half. The route stage therefore runs the router one pass at a time
+(``detailed_route -single_step_dr``): a first pass in mode 4, which routes
+only the nets without wires, then repair passes in mode 0, which work only
+around a violation and rip up the nets there, release nets included, until
+no violation is left. The first pass still sweeps the whole die.
+
+DRT-1231
+--------
+
+The record of ``eco1-1`` took the blocked pin for a pin of a net whose
+wires the stage had destroyed. That was wrong. In the changed database of
+``eco1-3`` the pin ``u_lanes/g_group[3].u_group_sum.sum[15]$_DFF_P_/SE``
+and every other pin of that flop are on release nets that kept their wires
+(``net35732``, the scan enable of 62 flops), and no new cell stands within
+1 um of it. Run ``eco1-3``, with the incremental first pass, stopped on the
+same pin 4 minutes into that pass:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 10% with 0 violations.
+       elapsed time = 00:02:12, memory = 13914.76 (MB).
+   [ERROR DRT-1231] Pin u_lanes/g_group\[3\].u_group_sum.sum\[15\]$_DFF_P_/SE does not have access point
+
+``pin_access`` on the changed database gives that pin one preferred
+access point, on M1 at (139.653, 106.425) um, and finds no pin without
+one. A window of 30 by 70 um around the flop's nets, cut out of the
+changed database, stops on the same pin within a minute. There the
+following were tried:
+
+.. table:: The blocked pin in a window of the changed database (first pass in mode 4)
+
+   =================================================  =============================
+   Before routing                                     Result
+   =================================================  =============================
+   nothing                                            DRT-1231 on the same pin
+   the SE net's wire type set to FIXED                DRT-1231 on the same pin
+   every routed net's wire type set to FIXED          DRT-1231 on the same pin
+   the SE net's wire destroyed                        routed, 31 violations for the repair passes
+   =================================================  =============================
+
+The release wire of ``net35732`` reaches this pin only on the pin's own M2
+shape, without a via down to the access point on M1, and it is cut at
+x = 139.650 um:
+
+.. code-block:: text
+
+   NEW M2 ( 139545 106425 ) ( 139650 * 0 )
+   NEW M2 ( 139650 106425 ) ( 139653 * 0 )
+
+The global-route cells are 0.57 um wide and the first pass cuts the die
+into workers of 7 cells (3.99 um) from the origin, so 139.650 um is a
+worker's edge, 3 nm short of the access point. The worker west of the edge
+holds a piece of the net that touches the pin but not the pin's access
+point, and the router stops there. The same window cut out of the
+release's own routed databases (``5_2_route.odb`` straight from the
+router, and ``6_final.odb``, with and without fillers) stops on the same
+pin, so the router cannot take up its own routing there, whatever the ECO
+changed. A first pass with another worker offset, which would move the
+edges, crashed the router (an assertion in its boundary map).
+
+Run ``eco1-4`` destroyed ``net35732``'s wire after the first stop, passed
+that pin, and stopped again at 90% of its first pass on a pin of the
+east bank, ``u_bank1/read_data[13]$_DFFE_PP_/SI``, after 45 minutes. Its
+first pass had counted 12,179 violations by then. It was stopped, because
+each such stop costs a whole first pass.
+
+The route stage now finds these wires before routing. After
+``pin_access``, it takes every pin of a kept net that a worker's edge
+crosses with the pin's access point within 10 nm of that edge, and clears
+the net's wire when it touches the pin on the other side of the edge. On
+the window of the changed database this rule took 99 of the 9,316 nets
+(20 nm: 167, 36 nm: 259, any distance: 710), ``net35732`` among them, and
+the first pass then ran through with 191 violations for the repair passes.
+The retry after DRT-1231 stays as a fallback.
