@@ -247,6 +247,42 @@ A flush in simulation of the final netlist of run ``route-4`` shifted
 4,920 bits through all nine chains (7,954 flops) and found no mismatch at
 any output.
 
+Release 1.1 (ECO 1)
+-------------------
+
+ECO 1 adds the trigger-rate counters of register map revision 2
+(interface specification, section Register map): ``TRIG_COUNT[0]`` to
+``TRIG_COUNT[3]`` at 0x0008 to 0x000B, read and cleared like the other
+counters, and revision 2 in ``ID``. Software tells the two releases apart
+by ``ID``, which reads 0x5AC00120 in release 1.0 and 0x5AC00220 with the
+ECO. Ports, pin order, outline, supply pins, latency, interval and every
+other register are unchanged, so the ECO's LEF has the same outline and
+pins as release 1.0's.
+
+The ECO puts its 128 new flops into chains 0 to 3, 32 each, so those chains
+grow by 32 flops and keep their polarity. In the ECO stage of run
+``eco1-3`` on the database of ``route-7`` (the same as ``route-6``):
+
+.. table:: Scan chains with ECO 1 (run eco1-3)
+
+   =====  ============  =====  =========================
+   Chain  Clock         Flops  ``scan_out`` against ``scan_in``
+   =====  ============  =====  =========================
+   0      ``clk_core``  1,015  inverted
+   1      ``clk_core``  1,015  inverted
+   2      ``clk_core``  1,016  same
+   3      ``clk_core``  1,015  inverted
+   4      ``clk_core``  983    inverted
+   5      ``clk_core``  984    same
+   6      ``clk_core``  983    inverted
+   7      ``clk_core``  984    same
+   8      ``clk_reg``   87     inverted
+   =====  ============  =====  =========================
+
+The ECO's database is not yet routed to its end or signed off, so no views
+of it are committed and none of release 1.0's figures above apply to it
+yet.
+
 Memory timing views
 -------------------
 

@@ -83,8 +83,9 @@ not done, and none of them is judged by a check:
   can tell them from the design.
 - The memories have typical-only timing views, so every figure that rests
   on them is an estimate (integration notes, section Memory timing views).
-- ``make views-check`` last ran on the views of ``route-4``, not on those of
-  this release.
+- ``make views-check`` had last run on the views of ``route-4`` when this
+  release was made. It ran on the views of this release later (run
+  ``readback-5``, on the rebuilt ``route-7``) and passed.
 - The macro has 104,544 placed cells against the 51,000 first planned
   (specification, introduction).
 - CI takes 24 to 47 minutes on this machine kind, against the aim of 20.

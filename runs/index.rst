@@ -57,6 +57,9 @@ Records of the runs that decided something are beside this table.
    route-7    5045e3f     detailed route    -20.82      not read    +4.40     0         0      not read     eco1-first
    eco-7      5045e3f     change (swaps)    +5.76       0           +4.40     0         0      not read     eco1-first
    eco1-1     5045e3f     ECO, stopped      -4.17 est.  not read    +7.20     not read  none   not read     eco1-first
+   eco1-2     5045e3f     ECO, stopped      -4.17 est.  not read    +7.20     not read  none   not read     eco1-first
+   eco1-3     5045e3f     ECO, stopped      -4.17 est.  not read    +7.20     not read  none   not read     eco1-route
+   eco1-4     5045e3f     ECO, stopped      -4.17 est.  not read    +7.20     not read  12179  not read     eco1-route
    =========  ==========  ================  ==========  ==========  ========  ========  =====  ===========  =================================
 
 Area is the flow's design area (standard cells and macros); for ``eco-3``
