@@ -171,15 +171,17 @@ proc wire_shapes {wire} {
 
 # Find the kept wires that meet a pin across a worker's edge
 # The first pass cuts the die into workers of 7 global-route cells from the
-# origin. A pin whose access point lies within reach of a worker's edge,
-# while its net's wire touches the pin on the other side of that edge,
-# leaves the worker without the access point holding a piece of the net at
-# the pin, and the router stops there with DRT-1231. The release wire of
-# net35732 ends at x = 139.650 um, a worker edge, 3 nm short of the access
-# point of the SE pin of sum[15] in u_group_sum of group 3, and a window
-# cut out of the database stopped there and routed once that wire was
-# cleared.
-proc nets_at_worker_edges {step reach} {
+# origin. Where a worker's edge crosses a pin that has M2 shapes (the D, SI
+# and SE pins of the scan flops, among others), and the net's wire reaches
+# the pin on the side of the edge without the pin's access point, the
+# worker on that side holds a piece of the net at the pin and no access
+# point, and the router stops with DRT-1231. The release wire of net35732
+# is cut at x = 139.650 um, 3 nm short of the M1 access point of the SE pin
+# of sum[15] in u_group_sum of group 3, and that of u_bank1/_0136_ at
+# x = 227.430 um, east of the SI access point of u_bank1/read_data[13].
+# Windows cut out of the changed database stopped on both pins and routed
+# once these wires were cleared.
+proc nets_at_worker_edges {step} {
   set found {}
   foreach net [[ord::get_db_block] getNets] {
     if {![signal_net $net] || [$net getWire] eq "NULL"} {
@@ -197,8 +199,16 @@ proc nets_at_worker_edges {step reach} {
       if {$edge_x >= $right && $edge_y >= $top} {
         continue
       }
+      set upper 0
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach geometry [$mpin getGeometry] {
+          if {[[$geometry getTechLayer] getName] eq "M2"} {
+            set upper 1
+          }
+        }
+      }
       set points [$iterm getPrefAccessPoints]
-      if {[llength $points] == 0} {
+      if {!$upper || [llength $points] == 0} {
         continue
       }
 
@@ -217,14 +227,11 @@ proc nets_at_worker_edges {step reach} {
 
       # take the part of the pin across the edge from the access point
       set parts {}
-      if {$edge_x < $right && abs($x - $edge_x) <= $reach} {
+      if {$edge_x < $right} {
         lappend parts [expr {$x > $edge_x ? [list $left $bottom $edge_x $top] : [list $edge_x $bottom $right $top]}]
       }
-      if {$edge_y < $top && abs($y - $edge_y) <= $reach} {
+      if {$edge_y < $top} {
         lappend parts [expr {$y > $edge_y ? [list $left $bottom $right $edge_y] : [list $left $edge_y $right $top]}]
-      }
-      if {[llength $parts] == 0} {
-        continue
       }
       if {$shapes eq ""} {
         set shapes [wire_shapes [$net getWire]]
@@ -258,7 +265,7 @@ set_thread_count $::env(NUM_CORES)
 pin_access
 set grid_x [[$block getGCellGrid] getGridX]
 set worker_step [expr {7 * ([lindex $grid_x 1] - [lindex $grid_x 0])}]
-set edge_nets [nets_at_worker_edges $worker_step 10]
+set edge_nets [nets_at_worker_edges $worker_step]
 foreach item $edge_nets {
   lassign $item net pin
   puts "ECO: wire of [$net getName] cleared at $pin"
