@@ -118,11 +118,30 @@ east bank, ``u_bank1/read_data[13]$_DFFE_PP_/SI``, after 45 minutes. Its
 first pass had counted 12,179 violations by then. It was stopped, because
 each such stop costs a whole first pass.
 
-The route stage now finds these wires before routing. After
-``pin_access``, it takes every pin of a kept net that a worker's edge
-crosses with the pin's access point within 10 nm of that edge, and clears
-the net's wire when it touches the pin on the other side of the edge. On
-the window of the changed database this rule took 99 of the 9,316 nets
-(20 nm: 167, 36 nm: 259, any distance: 710), ``net35732`` among them, and
-the first pass then ran through with 191 violations for the repair passes.
-The retry after DRT-1231 stays as a fallback.
+Run ``eco1-5`` cleared, before routing, every kept wire that touched a
+pin on the far side of a worker's edge from the pin's access point, when
+the access point lay within 10 nm of that edge. That took 1,338 nets (27 of
+them clock leaves) and passed ``sum[15]``, but stopped again on the SI pin
+of ``u_bank1/read_data[13]`` at 90% of its first pass, after 16,077
+violations had been counted. There the release wire of ``u_bank1/_0136_``
+reaches the SI pin's M2 shape east of the worker edge at x = 227.430 um,
+while the pin's access point lies 81 nm west of it:
+
+.. code-block:: text
+
+   EXP: SI bbox 227315 84346 227444 84447 net u_bank1/_0136_
+   EXP: SI ap 495 117 M2
+   EXP: shape M2 227421 84357 227430 84357
+   EXP: shape M2 227430 84357 227493 84357
+
+Both blocked pins have M2 shapes (the D, SI and SE pins of the scan flops
+have them), and both nets reach them on the side of a worker edge without
+the access point. The route stage now clears the wire of every kept net
+that does so at a pin with M2 shapes, whatever the distance. On a window
+of the changed database around each blocked pin this rule took 32 of
+9,316 nets (``net35732`` among them; 13 SE, 8 SI, 6 D, 3 B and 2 A pins) and
+23 of 539 nets (``u_bank1/_0136_`` among them), and both windows then
+routed through their first pass (138 and 36 violations for the repair
+passes). The rule with the 10 nm limit took 99 nets on the first window and
+the rule without the M2 condition 710. The retry after DRT-1231, on the
+pin's own net, stays as a fallback. Run ``eco1-6`` uses this rule.

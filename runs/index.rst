@@ -60,6 +60,7 @@ Records of the runs that decided something are beside this table.
    eco1-2     5045e3f     ECO, stopped      -4.17 est.  not read    +7.20     not read  none   not read     eco1-first
    eco1-3     5045e3f     ECO, stopped      -4.17 est.  not read    +7.20     not read  none   not read     eco1-route
    eco1-4     5045e3f     ECO, stopped      -4.17 est.  not read    +7.20     not read  12179  not read     eco1-route
+   eco1-5     5045e3f     ECO, stopped      -4.17 est.  not read    +7.20     not read  16077  not read     eco1-route
    =========  ==========  ================  ==========  ==========  ========  ========  =====  ===========  =================================
 
 Area is the flow's design area (standard cells and macros); for ``eco-3``
