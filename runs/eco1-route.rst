@@ -145,3 +145,40 @@ routed through their first pass (138 and 36 violations for the repair
 passes). The rule with the 10 nm limit took 99 nets on the first window and
 the rule without the M2 condition 710. The retry after DRT-1231, on the
 pin's own net, stays as a fallback. Run ``eco1-6`` uses this rule.
+
+Run eco1-6
+----------
+
+Run ``eco1-6`` (8 threads) cleared 610 kept wires by that rule before
+routing (228 at SI, 200 at SE, 131 at D pins), so 3,314 of the 104,764
+signal nets (3.2%) were to be routed, against the ECO's limit of 5,238
+(5%). No clock net was among them. Its first pass ran through without
+DRT-1231 in 22.5 minutes at up to 33 GB, after two pin-access runs of
+about 11 minutes each (the stage's own, then the router's):
+
+.. code-block:: text
+
+   ECO: 610 kept wires cleared at the edges of workers of 3.99 um
+   [INFO DRT-0199]   Number of violations = 18529.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Short                0   2978    156   2710     35   1349     34    138      0     42      0      2
+   eolKeepOut           0   2163      0   1516      0   1515      0    227      0     35      0      3
+   Total wire length = 601827 um.
+   ECO: routing round 1, pass 0, 18529 violations
+
+The first pass added about 32,600 um of wire to the release's 569,231 um
+and left 18,529 violations, most of them shorts and end-of-line keep-outs
+of the new routes against kept wires on M2 to M4. The first repair pass
+(mode 0) took about 5 minutes for each tenth of the die and had brought
+the count to 14,867 at 60% when the run was stopped, so that the work
+could be committed. The repair passes rip up the release nets at each
+violation too, so the nets rerouted in the end, the violations left, the
+antenna repair and the ECO's timing are not known yet.
+
+Not yet run
+-----------
+
+The end of the repair passes, the finishing steps (``make eco1-final``),
+the sign-off run of ``signoff/sac_eco1.toml`` (its frozen ``except`` list is
+still to be written from the first failure), the ECO's views and their
+read-back, and the routed checks on the ECO's database.
