@@ -175,6 +175,37 @@ could be committed. The repair passes rip up the release nets at each
 violation too, so the nets rerouted in the end, the violations left, the
 antenna repair and the ECO's timing are not known yet.
 
+Repair schedule
+---------------
+
+At the first repair pass's pace in ``eco1-6`` the repair would have taken
+hours, so three schedules were tried on the window of the changed database
+around ``sum[15]`` (9,330 nets, 44 without wires after the edge rule,
+first pass 138 violations). Each result's DEF was compared with the DEF
+before the route, net by net.
+
+.. table:: Repair after the first pass on a window of the changed database
+
+   ============================================  =======  ========  ===============  ==================
+   Schedule                                      Threads  Time (s)  Violations left  Kept nets changed
+   ============================================  =======  ========  ===============  ==================
+   mode 4, then repair passes in mode 0          4        1,317     0                90
+   mode 4, two passes in mode 1, then mode 0     4        1,245     0                5,585
+   ``detailed_route``, its own schedule          3        809       0                6
+   ============================================  =======  ========  ===============  ==================
+
+The first repair pass in mode 0 took 13.5 minutes and grew to 14.5 GB on
+the window alone, against about a minute for each pass after it. Rip-up
+mode 1 rerouted most nets of each worker. The router's own schedule gave
+138, 19 and 17 violations after its first three iterations, 2 after its
+guide-tile passes and none after its last, and changed only 6 kept nets.
+A restart of the pass-by-pass router on the saved first-pass database,
+which would have saved the first pass on a rerun, crashed the router on
+its first step (an assertion in ``initDR_mergeBoundaryPin``), so that path
+was dropped. The route stage now calls ``detailed_route`` with the
+release's arguments (``-or_seed 7``) after the edge rule, and keeps the
+retry after DRT-1231. Run ``eco1-7`` uses it.
+
 Not yet run
 -----------
 
