@@ -464,6 +464,86 @@ for {set round 1} {$round <= 200} {incr round} {
   }
 }
 puts [format "ECO: initial places settled after %d rounds, last move %.2f um" $round [expr {double($moved) / $units}]]
+
+# Spread the new cells over the free rows
+# The mean places pile the counters around a few points in the south
+# centre, and legalization then filled every free site there. In run
+# eco1-7 one 10 um tile held 1,125 new pins beside 1,472 release pins
+# (2,597, where the release's busiest tile has 2,143), and detailed routing
+# still had 1,855 violations after eight passes. Each 5 um tile now takes
+# new cells up to a tenth of its free row area, and a cell that finds no
+# room goes to the nearest tile that has it. Trials of the stage with a
+# tenth, 15% and 30% gave a busiest tile of 2,180, 2,257 and 2,478 pins.
+set spread_share 0.1
+set tile [expr {5 * $units}]
+set room [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set height [expr {[$box yMax] - [$box yMin]}]
+  set tile_y [expr {([$box yMin] + $height / 2) / $tile}]
+  for {set tile_x [expr {[$box xMin] / $tile}]} {$tile_x * $tile < [$box xMax]} {incr tile_x} {
+    set left [expr {max([$box xMin], $tile_x * $tile)}]
+    set right [expr {min([$box xMax], ($tile_x + 1) * $tile)}]
+    dict incr room "$tile_x $tile_y" [expr {($right - $left) * $height}]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[dict exists $is_new $inst] || [[$inst getMaster] getType] ne "CORE"} {
+    continue
+  }
+  lassign [pin_centre $inst] x y
+  set key "[expr {$x / $tile}] [expr {$y / $tile}]"
+  if {[dict exists $room $key]} {
+    set master [$inst getMaster]
+    dict incr room $key [expr {-[$master getWidth] * [$master getHeight]}]
+  }
+}
+dict for {key area} $room {
+  dict set room $key [expr {max(0.0, $spread_share * $area)}]
+}
+set spread 0
+foreach inst $new_cells {
+  lassign [dict get $places $inst] x y
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  set home_x [expr {int($x) / $tile}]
+  set home_y [expr {int($y) / $tile}]
+  set found ""
+  for {set radius 0} {$radius <= 40 && $found eq ""} {incr radius} {
+    set best ""
+    for {set dx -$radius} {$dx <= $radius} {incr dx} {
+      for {set dy -$radius} {$dy <= $radius} {incr dy} {
+        if {max(abs($dx), abs($dy)) != $radius} {
+          continue
+        }
+        set key "[expr {$home_x + $dx}] [expr {$home_y + $dy}]"
+        if {![dict exists $room $key] || [dict get $room $key] < $area} {
+          continue
+        }
+        set distance [expr {$dx * $dx + $dy * $dy}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $key]
+        }
+      }
+    }
+    if {$best ne ""} {
+      set found [lindex $best 1]
+    }
+  }
+  if {$found eq ""} {
+    utl::error FLW 971 "no free row area for [$inst getName] within 200 um of its place"
+  }
+  dict set room $found [expr {[dict get $room $found] - $area}]
+  lassign $found tile_x tile_y
+  if {$tile_x != $home_x || $tile_y != $home_y} {
+    set x [expr {min(max($x, $tile_x * $tile), ($tile_x + 1) * $tile - 1)}]
+    set y [expr {min(max($y, $tile_y * $tile), ($tile_y + 1) * $tile - 1)}]
+    dict set places $inst [list $x $y]
+    incr spread
+  }
+}
+puts [format "ECO: %d new cells moved to other tiles of 5 um, each tile filled to %.0f%% of its free rows" \
+  $spread [expr {100 * $spread_share}]]
 foreach inst $new_cells {
   lassign [dict get $places $inst] x y
   set master [$inst getMaster]
