@@ -206,6 +206,86 @@ was dropped. The route stage now calls ``detailed_route`` with the
 release's arguments (``-or_seed 7``) after the edge rule, and keeps the
 retry after DRT-1231. Run ``eco1-7`` uses it.
 
+Run eco1-7
+----------
+
+Run ``eco1-7`` (8 threads, the router's own schedule) repeated
+``eco1-6``'s first pass exactly (18,529 violations), then came down quickly
+and stalled:
+
+.. table:: Violations after each iteration of run eco1-7
+
+   =========  ==========  =============
+   Iteration  Violations  Time (min)
+   =========  ==========  =============
+   0          18,529      24.8
+   1          5,759       26.0
+   2          4,716       9.5
+   3          2,676       21.1
+   4          2,214       14.8
+   5          1,997       14.6
+   6          1,865       13.9
+   7          1,855       13.8
+   =========  ==========  =============
+
+From iteration 4 on, the router used under two of its eight threads (23
+minutes of processor time in 14), so a few workers held all the work.
+The run was stopped in iteration 8. The violations of iteration 7 were
+still shorts and end-of-line keep-outs on M2 to M4 (349 and 249 on M2).
+
+A session on the change stage's database counted, in tiles of 10 um, the
+new cells, their pins, all pins and the nets without wires whose pins
+span the tile. The new cells lay in a pile in the south centre, between
+x = 80 and 110 um and y = 20 and 50 um:
+
+.. table:: The busiest tiles of the changed database (10 um tiles)
+
+   ========  =========  ========  ========  ===================
+   Tile      New cells  New pins  All pins  Nets to route there
+   ========  =========  ========  ========  ===================
+   (8, 3)    292        1,125     2,597     878
+   (9, 3)    245        936       2,680     868
+   (9, 2)    174        679       2,418     597
+   (8, 2)    134        534       1,790     560
+   ========  =========  ========  ========  ===================
+
+The release's busiest tile holds 2,143 pins, and 99% of its tiles hold at
+most 2,014. The change stage placed each new cell at the mean of its
+nets' other pins, and the counters' 128 flops, their adders and the read
+multiplexer all pull toward the result and configuration registers, so
+legalization filled every free site around that point (up to 14.9 um from
+a cell's place). The router then had to fit about 40% more pins into
+tiles whose tracks the kept wires already used.
+
+Spreading the new cells
+-----------------------
+
+The change stage now spreads the new cells before legalization. The
+rows are cut into 5 um tiles, each tile takes new cells up to a share of
+its free row area (row area less the release cells standing in it), and
+a cell that finds no room moves to the nearest tile that has it. Three
+shares were tried with the change stage alone (4 threads):
+
+.. table:: Share of the free rows given to new cells
+
+   =====  ===============  ============  ===========  ==================  ===================
+   Share  Cells moved      Busiest tile  Tiles over   Setup estimate, SS  Release endpoints
+                           (pins)        2,014 pins   (ps)                newly negative
+   =====  ===============  ============  ===========  ==================  ===================
+   none   0                2,680         not counted  -4.17               1
+   30%    849              2,478         14           -7.00               3
+   15%    1,083            2,257         13           -4.17               3
+   10%    1,237            2,180         8            -4.30               1
+   =====  ===============  ============  ===========  ==================  ===================
+
+A tenth keeps the busiest tile within 2% of the release's own and leaves
+the setup estimate where it was. The estimates come from the change
+stage's placement parasitics on the new nets (the release read -1.87 ps
+there against +5.76 ps at sign-off). The nets that cross the hot tiles
+barely fell (682 in tile (8, 3) against 878), because the spread cells'
+nets still meet at the same registers. Run ``eco1-8`` routes this
+change.
+
 Not yet run
 -----------
 
