@@ -73,3 +73,19 @@ eco1-routed-checks: $(ECO1_FINAL_ODB) eco1-source
 		--build $(ECO1_BUILD)/checks/four_state || status=1; \
 	$(MAKE) scan-flush NETLIST=$(ECO1_RESULTS)/6_final.v SCAN_FLUSH_BUILD=$(ECO1_BUILD)/scan_flush || status=1; \
 	exit $$status
+
+# Layout picture with the added cells marked
+ECO1_IMAGE = $(ECO1_BUILD)/sac/eco1.png
+
+.PHONY: eco1-image eco1-timing-compare
+
+eco1-image: $(ECO1_FINAL_ODB)
+	SAC_IMAGE_ODB=$(ECO1_FINAL_ODB) SAC_IMAGE_STATE=$(ECO1_RESULTS)/6_0_eco1_state.tcl SAC_IMAGE=$(ECO1_IMAGE) \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui eco/flow/eco1_image.tcl
+
+# Endpoint slacks and clock arrivals of the ECO against the release
+# Both sign-off runs must have run their timing group.
+eco1-timing-compare:
+	$(PYTHON) eco/flow/compare_timing.py --before $(BUILD)/signoff/sac/timing --after $(BUILD)/signoff/sac_eco1/timing \
+		--new-prefix u_config/ --new-prefix u_regport/ > $(ECO1_BUILD)/sac/timing_compare.txt; \
+		status=$$?; cat $(ECO1_BUILD)/sac/timing_compare.txt; exit $$status
