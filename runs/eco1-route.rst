@@ -286,6 +286,45 @@ barely fell (682 in tile (8, 3) against 878), because the spread cells'
 nets still meet at the same registers. Run ``eco1-8`` routes this
 change.
 
+Run eco1-8
+----------
+
+Run ``eco1-8`` (8 threads) ran the change stage with the spread (1,237 new
+cells moved to other tiles, the farthest legalized 4.24 um from its place,
+2,706 nets to route, setup estimate -4.30 ps at SS), cleared 609 kept wires
+at worker edges and routed with the router's own schedule:
+
+.. table:: Runs eco1-7 and eco1-8, violations after each iteration
+
+   =========  ========  ========
+   Iteration  eco1-7    eco1-8
+   =========  ========  ========
+   0          18,529    16,161
+   1          5,759     2,798
+   2          4,716     stopped
+   =========  ========  ========
+
+The spread cost about 17,800 um of wire (619,629 against 601,827 um after
+the first pass) and halved the violations after the first repair
+iteration, most of them now shorts and end-of-line keep-outs on M2 and M3.
+Iteration 2 then stopped with DRT-1231 on a pin whose net had kept its
+wire:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 2nd optimization iteration.
+   [ERROR DRT-1231] Pin u_layernorm/gain_product_q\[3\]\[17\]$_DFF_P_/D does not have access point
+   ECO: DRT-1231 on u_layernorm/gain_product_q\[3\]\[17\]$_DFF_P_/D, the wire of u_layernorm/_00298_ destroyed
+
+The rule that clears kept wires at worker edges looks only at the edges of
+the first iteration's workers. The router's iterations 1 and 2 shift their
+workers by 2 and 5 global-route cells, so their edges cross other pins,
+and the same fault can stop them. The retry destroyed that net's wire and
+began the whole route again (pin access and the first iteration), and was
+stopped at landing in its first iteration. The rule must cover the edges
+of every iteration that sweeps the whole die, and the number of wires that
+it then clears is to be weighed against the 5% limit on rerouted nets.
+
 Not yet run
 -----------
 

@@ -63,6 +63,7 @@ Records of the runs that decided something are beside this table.
    eco1-5     5045e3f     ECO, stopped      -4.17 est.  not read    +7.20     not read  16077  not read     eco1-route
    eco1-6     5045e3f     ECO, stopped      -4.17 est.  not read    +7.20     not read  18529  not read     eco1-route
    eco1-7     5045e3f     ECO, stopped      -4.17 est.  not read    +7.20     not read  1855   not read     eco1-route
+   eco1-8     5045e3f     ECO, stopped      -4.30 est.  not read    +6.97     not read  2798   not read     eco1-route
    =========  ==========  ================  ==========  ==========  ========  ========  =====  ===========  =================================
 
 Area is the flow's design area (standard cells and macros); for ``eco-3``
@@ -80,5 +81,5 @@ rows give the ECO stage's own estimates on the patched RTL's cones (the RTL
 commit is the release's; the patches are in ``eco/``). For ``eco1-4`` to
 ``eco1-6`` the DRC column is the detailed router's count of violations in
 its first pass (at 90% for ``eco1-4`` and ``eco1-5``, at the end for
-``eco1-6``), and for ``eco1-7`` its count after iteration 7; none of them
+``eco1-6``), and for ``eco1-7`` and ``eco1-8`` its count after the last iteration that ended; none of them
 reached the end of its repair passes.
