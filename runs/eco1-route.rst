@@ -322,8 +322,12 @@ workers by 2 and 5 global-route cells, so their edges cross other pins,
 and the same fault can stop them. The retry destroyed that net's wire and
 began the whole route again (pin access and the first iteration), and was
 stopped at landing in its first iteration. The rule must cover the edges
-of every iteration that sweeps the whole die, and the number of wires that
-it then clears is to be weighed against the 5% limit on rerouted nets.
+of every iteration that sweeps the whole die. A session on ``eco1-8``'s
+changed database ran the rule on the grids shifted by 0, 2 and 5 cells:
+it took 609, 550 and 455 wires, 1,221 nets in all, and the grid shifted by
+5 cells took ``u_layernorm/_00298_`` at that D pin. With the 2,706 changed
+nets that makes 3,927 nets to route (3.7%), under the limit of 5,238. The
+route stage now clears the wires of all three grids; it has not yet run.
 
 Not yet run
 -----------

@@ -167,7 +167,7 @@ proc wire_shapes {wire} {
 # x = 227.430 um, east of the SI access point of u_bank1/read_data[13].
 # Windows cut out of the changed database stopped on both pins and routed
 # once these wires were cleared.
-proc nets_at_worker_edges {step} {
+proc nets_at_worker_edges {step shift} {
   set found {}
   foreach net [[ord::get_db_block] getNets] {
     if {![signal_net $net] || [$net getWire] eq "NULL"} {
@@ -180,8 +180,8 @@ proc nets_at_worker_edges {step} {
       set bottom [$box yMin]
       set right [$box xMax]
       set top [$box yMax]
-      set edge_x [expr {($left / $step + 1) * $step}]
-      set edge_y [expr {($bottom / $step + 1) * $step}]
+      set edge_x [expr {(($left - $shift) / $step + 1) * $step + $shift}]
+      set edge_y [expr {(($bottom - $shift) / $step + 1) * $step + $shift}]
       if {$edge_x >= $right && $edge_y >= $top} {
         continue
       }
@@ -247,18 +247,28 @@ proc nets_at_worker_edges {step} {
 }
 
 # Clear the kept wires at the workers' edges
+# The router's first three iterations sweep the whole die with workers
+# shifted by 0, 2 and 5 global-route cells. In run eco1-8 the second shift
+# stopped on the D pin of u_layernorm/gain_product_q[3][17], whose kept
+# wire crosses such an edge; the three grids take 1,221 wires there.
 set_thread_count $::env(NUM_CORES)
 pin_access
 set grid_x [[$block getGCellGrid] getGridX]
-set worker_step [expr {7 * ([lindex $grid_x 1] - [lindex $grid_x 0])}]
-set edge_nets [nets_at_worker_edges $worker_step]
-foreach item $edge_nets {
-  lassign $item net pin
-  puts "ECO: wire of [$net getName] cleared at $pin"
-  odb::dbWire_destroy [$net getWire]
-  lappend rerouted [$net getName]
+set gcell [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+set worker_step [expr {7 * $gcell}]
+set edge_count 0
+foreach offset {0 -2 -5} {
+  set edge_nets [nets_at_worker_edges $worker_step [expr {$offset * $gcell}]]
+  foreach item $edge_nets {
+    lassign $item net pin
+    puts "ECO: wire of [$net getName] cleared at $pin"
+    odb::dbWire_destroy [$net getWire]
+    lappend rerouted [$net getName]
+  }
+  puts "ECO: [llength $edge_nets] kept wires cleared at the edges of workers of [expr {$worker_step / 1000.0}] um shifted by $offset cells"
+  incr edge_count [llength $edge_nets]
 }
-puts "ECO: [llength $edge_nets] kept wires cleared at the edges of workers of [expr {$worker_step / 1000.0}] um"
+puts "ECO: $edge_count kept wires cleared at worker edges"
 
 set route_violations [route_with_retries 1]
 puts "ECO: $route_violations violations left by detailed routing"
