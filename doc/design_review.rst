@@ -74,7 +74,7 @@ First review
      - An outline at 54% from synthesis reaches 57 to 64% after scan, hold buffers and repair.
      - Trial outline at about 48% from synthesis.
      - Utilization script on the routed database
-     - open: about 50% placed (run place-2); no routed database yet
+     - passed: 54.02% routed (run signoff-7 on route-6)
    * - R10
      - low
      - A weight write's read-modify-write collided with projection's first weight read.
@@ -92,7 +92,7 @@ First review
      - Lane registers on a 2.8 um pitch cannot all align with the memories' read-data bands.
      - Memory registers in bands at their macro's pins, lane registers in bands on the lane pitch.
      - Slice check after placement and routing
-     - passed after placement (run place-3); not run after routing
+     - passed after placement (run place-3) and after routing (route-6)
    * - R13
      - low
      - Other group counts do not fit the four-vector word.

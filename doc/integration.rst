@@ -41,11 +41,11 @@ committed in ``views/``, and the sign-off run holds every rebuild to them.
 ``make views-check`` reads them back as you would: the LEF in OpenROAD, the
 GDS in KLayout and each Liberty model in OpenSTA as a black box, whose port
 slacks it compares with the flat sign-off timing. Its last run,
-``readback-4`` on the views of run ``route-4`` against the flat timing of
-run ``signoff-5``, passed every item: the LEF and the GDS read back, and
-each model was within 8.5 ps of the flat port slacks (the worst was
-``res_*`` setup at SS). The model timing is described below under Port
-timing.
+``readback-5`` on the delivered views of ``route-6`` against the flat
+timing of the sign-off run ``signoff-9`` on the same database, passed every
+item: the LEF and the GDS read back, and each model was within 10.2 ps of
+the flat port slacks on setup (``reg_ack`` at SS) and within 6.9 ps on hold
+(``res_*`` at SS). The model timing is described below under Port timing.
 
 Outline and pins
 ----------------
@@ -132,13 +132,13 @@ edge at a ``BUFx4_ASAP7_75t_R`` that drives the pin. The models state the
 earliest and latest register clock arrival from the pin itself (Liberty
 ``min_clock_tree_path`` and ``max_clock_tree_path``).
 
-.. table:: Clocks (insertion delay of run signoff-7, model range of run route-4)
+.. table:: Clocks (insertion delay of run signoff-7, model range of the views of route-6)
 
    ============  ===================  ==============  ==========================  ==============  ==============
    Clock         Period, functional   Period, shift   Insertion delay SS/TT/FF    Model, SS       Model, FF
    ============  ===================  ==============  ==========================  ==============  ==============
-   ``clk_core``  891 ps (1.122 GHz)   10 ns           271 / 201 / 162 ps          188 to 278 ps   116 to 179 ps
-   ``clk_reg``   10 ns                10 ns           121 / 87 / 69 ps            90 to 100 ps    55 to 61 ps
+   ``clk_core``  891 ps (1.122 GHz)   10 ns           271 / 201 / 162 ps          199 to 276 ps   122 to 176 ps
+   ``clk_reg``   10 ns                10 ns           121 / 87 / 69 ps            92 to 101 ps    57 to 63 ps
    ============  ===================  ==============  ==========================  ==============  ==============
 
 In run ``signoff-7`` the clock skew was 53.5 ps and the registers on port
@@ -194,21 +194,22 @@ port's clock whose arrival is nearest the mean of its clock's registers. The
 sign-off timing takes that register's latest derated arrival for setup
 checks and its earliest for hold checks. When you time the macro as a black
 box, add the latest arrival to each maximum input delay and subtract it from
-each maximum output delay, and use the earliest for the minimum delays. In
-run ``readback-4`` on the views of ``route-4`` these arrivals were 251.9 to
-290.6 ps for ``clk_core`` and 102.7 to 117.8 ps for ``clk_reg`` at SS.
-Propagate the clocks. With ideal clocks OpenSTA adds the model's clock tree
+each maximum output delay, and use the earliest for the minimum delays.
+Run ``readback-5`` did not record these arrivals for the views of
+``route-6``, so take them from the flat timing of ``sac.v``, ``sac.spef``
+and ``sac_func.sdc``. Propagate the clocks. With ideal clocks OpenSTA adds the model's clock tree
 delay to the macro's setup and hold checks once more and takes it off its
 output arcs, so the port slacks come out wrong by about that delay.
 
-Timed that way in run ``readback-4``, the models of ``route-4`` were at most
-8.5 ps optimistic against the flat sign-off timing of ``signoff-5``
-(``res_*`` setup at SS), and the flat timing of the netlist, parasitics and
-functional constraints of the views agreed with it within 0.2 ps. The views
-of ``route-6`` were not read back. The record ``runs/views-readback.rst``
-gives the port slacks. Keep 10 ps of extra margin on the macro's ports when
-you time it from the models, or time the port paths flat with ``sac.v``,
-``sac.spef`` and ``sac_func.sdc``.
+Timed that way in run ``readback-5``, the models of ``route-6`` were at
+most 10.2 ps optimistic on setup (``reg_ack`` at SS, 4785.4 against
+4775.2 ps) and 6.9 ps on hold (``res_*`` at SS, 105.3 against 98.4 ps)
+against the flat sign-off timing of ``signoff-9``, and the flat timing of
+the netlist, parasitics and functional constraints of the views agreed with
+it within 0.4 ps. The record ``runs/views-readback.rst`` gives the port
+slacks. Keep 12 ps of extra setup margin and 8 ps of extra hold margin on
+the macro's ports when you time it from the models, or time the port paths
+flat with ``sac.v``, ``sac.spef`` and ``sac_func.sdc``.
 
 Test
 ----
@@ -335,9 +336,9 @@ DRC deck ran on 76 of the 378 windows of the die. ASAP7 has no LVS deck, so
 the LVS check traces the metal to the cells' pins and extracts no device.
 The drop is static only.
 
-The views check last ran on the views of run ``route-4`` against the flat
-timing of ``signoff-5`` (run ``readback-4`` in ``runs/views-readback.rst``),
-where every item passed and the models were within 8.5 ps of the flat
-timing. It did not run on the views of ``route-6``. The shift
+The views check last ran on the delivered views of ``route-6`` against the
+flat timing of ``signoff-9`` (run ``readback-5`` in
+``runs/views-readback.rst``), where every item passed and the models were
+within 10.2 ps of the flat timing on setup and 6.9 ps on hold. The shift
 mode's constraints and the scan and reset ports were not timed from the
 views.

@@ -144,12 +144,18 @@ The register port is a four-phase handshake on ``clk_reg``:
 #. The macro drops ``reg_ack``. The host may raise ``reg_req`` again once it
    has seen ``reg_ack`` low.
 
-``reg_ack`` rises within 24 ``clk_reg`` cycles of ``reg_req`` and falls
-within 4 cycles of its fall, with ``clk_core`` running and no reset. The
-longest wait is a weight-memory write that waits for a free window. Reads
-have no side effects, and a repeated write leaves the same state. An
+Counted in ``clk_reg`` edges, ``reg_ack`` rises within 24 of the first edge
+that samples ``reg_req`` high, and falls within 4 of the first that samples
+it low. When a reset or a stopped clock meets an access, the 24 edges count
+from the first edge at which both clocks run and neither side is in reset.
+The longest wait is a weight-memory write that waits for a free window.
+Reads have no side effects, and a repeated write leaves the same state. An
 address outside the map reads as 0, ignores writes and is acknowledged.
 Bits that a register does not have read as 0.
+
+Either clock may stop and restart while the other runs, ``clk_reg`` at any
+time and ``clk_core`` while no event is in flight. An access then completes
+once both run.
 
 Register map
 ~~~~~~~~~~~~
@@ -198,7 +204,11 @@ back as written.
 
 W1C means that writing 1 to a bit clears it. A write to a counter clears
 it, whatever the data, and a write to ``ID`` is ignored. A read of a
-counter returns its whole value of one ``clk_core`` cycle. The memories are
+counter returns its whole value of one ``clk_core`` cycle. A counter counts
+a word at the second ``clk_core`` edge after the edge that takes it.
+``MALFORMED`` counts an event at the second edge after the one that takes
+its end word or slot 15, so an event that a core reset drops after that is
+still counted. The memories are
 not reset, and their contents are unknown until written. The layout of their
 words is given in the specification, section Memory layout.
 
@@ -264,8 +274,10 @@ or 1 is ignored. The same holds for ``reg_req`` after ``rst_reg_n``.
 
 A reset also takes effect two edges after the pin falls. Counting the first
 edge that sees the pin low as edge 0, the logic still runs at edges 0 and 1
-and is held in reset from edge 2. The minimum of three cycles makes sure
-that it sees at least one reset edge.
+and is held in reset from edge 2. At the fall, an object word taken at edge
+0 is still seen and counted, and a word taken at edge 1 or later is
+ignored. The minimum of three cycles makes sure that it sees at least one
+reset edge.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~

@@ -495,12 +495,12 @@ The six memory clock gates (one on each memory clock pin, two on the input
 buffer) are taken off the clock while the tree is built, because the tree
 builder would put them on a separate tree and clocked the memories about
 370 ps after their registers in a trial. After the tree is built, each
-memory gate is joined to the net two buffer levels above the register leaf
-nearest to it. The memory is then clocked before its own read and write
-registers (about 130 ps before them at the slow corner in run ``cts-6``),
-which covers most of its 50 ps hold time on the inputs. The read path has a whole cycle from the memory to its read
-register, and the write registers stand beside the memory's pins, so the
-early clock costs no setup margin that is needed.
+memory gate is joined to the net three buffer levels above the register
+leaf nearest to it. The memory is then clocked before its own read and
+write registers, which eases its 50 ps hold time on the inputs. The read
+path has a whole cycle from the memory to its read register, and the write
+registers stand beside the memory's pins, so the early clock costs no setup
+margin that is needed.
 
 After the tree, the constraints are read again so that the port budgets are
 measured from the registers' mean clock arrival, and setup and hold are
@@ -766,9 +766,12 @@ Sign-off of the ECO
 its own targets: no start cell moved, at most 2,500 cells added, at most 5%
 of the signal nets rerouted, and setup and hold met in both modes at every
 corner. Its frozen table starts from the 1.0 final database and keeps the
-ports, pins, pin order, outline, placement and clock tree. Filler cells are
-left out of the placement comparison, and every start cell that the ECO
-removes is listed with its reason. Equivalence
+ports, pins, pin order, outline, placement and clock tree, with no
+exceptions. The change removes 653 start cells (gates that drive nothing
+after the splice) and displaced filler cells, and adds new clock buffers
+and flops to the ``clk_core`` tree, so the placement and clock-tree items
+fail until those cells are listed as exceptions, each with its reason.
+Equivalence
 compares the final netlist with the patched synthesis, and the RTL check
 with the patched RTL. ``make signoff`` rebuilds release 1.0, then the ECO,
 and runs both configurations and the routed checks on both databases.
