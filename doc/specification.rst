@@ -706,8 +706,12 @@ they reuse, and the changed registers' data pins moved to the new logic.
 Gates that then drive nothing are removed, repeatedly, down to the
 registers. A new cell starts at the mean position of the pins it connects
 to, repeated until the positions settle, which puts the counters next to
-``u_config`` in the south-east, and detailed placement legalizes the new
-cells alone. No cell of release 1.0 moves.
+``u_config`` in the south-east. The new cells are then spread over tiles
+of 5 um, each taking new cells up to a tenth of its free row area and
+passing the rest to the nearest tile with room, because unspread they
+piled up in a few tiles and detailed routing did not converge there.
+Detailed placement legalizes the new cells alone. No cell of release 1.0
+moves.
 
 A 1.0 net that would gain many loads, or a long branch, gets one new buffer
 beside its driver instead, so that its 1.0 paths see one more short pin.
@@ -735,13 +739,19 @@ Routing and repair
 Routing is incremental. Global routing starts in its incremental mode, the
 wires of every net whose pins changed are destroyed (new nets, nets with
 added or removed pins), and global routing ends incrementally, so only
-those nets get new guides. Detailed routing then routes them against the
-wires that stay, one pass at a time: a first pass that routes only the
-nets without wires, then repair passes, each working only around a
-violation and ripping up the nets there, until none is left. The router's
-own schedule would sweep the whole die in three full passes. Antenna
-diodes, where needed, join routed nets, and only those nets are routed
-again. Filler cells and the supply connections are then added again. Setup and hold are repaired on the changed paths only: the cells of
+those nets get new guides. Detailed routing then runs with the router's
+own schedule against the wires that stay. Its first three iterations cut
+the whole die into workers of 7 global-route cells, shifted by 0, 2 and 5
+cells. A kept wire that reaches a pin with M2 shapes across such a
+worker's edge leaves that worker a piece of the net at the pin without an
+access point, and the router stops with DRT-1231, so those wires are
+destroyed before routing and their nets routed again. If DRT-1231 still
+comes, the wire of the named pin's net is destroyed and routing repeated.
+Antenna diodes, where needed, join routed nets, and only those nets are
+routed again. Filler cells and the supply connections are then added
+again.
+
+Setup and hold are repaired on the changed paths only: the cells of
 release 1.0 are marked do-not-touch, so repair can size and buffer only
 the new cells and nets. The slack of every endpoint of release 1.0 is
 compared before and after in both modes at both corners. The stage reports
