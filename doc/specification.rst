@@ -776,12 +776,13 @@ Sign-off of the ECO
 its own targets: no start cell moved, at most 2,500 cells added, at most 5%
 of the signal nets rerouted, and setup and hold met in both modes at every
 corner. Its frozen table starts from the 1.0 final database and keeps the
-ports, pins, pin order, outline, placement and clock tree, with no
-exceptions. The change removes 653 start cells (gates that drive nothing
-after the splice) and displaced filler cells, and adds new clock buffers
-and flops to the ``clk_core`` tree, so the placement and clock-tree items
-fail until those cells are listed as exceptions, each with its reason.
-Equivalence
+ports, pins, pin order, outline, placement and clock tree. Its exceptions
+are the 653 start cells that the change removes (gates that drive nothing
+after the splice) and the 8 new clock buffers and 128 new flops on the
+``clk_core`` tree, under one reason. ``make eco1-frozen-except`` writes
+the list from the change stage's database and fails if it differs from
+``signoff/sac_eco1_except.toml``, which the configuration includes. Filler
+cells are not compared. Equivalence
 compares the final netlist with the patched synthesis, and the RTL check
 with the patched RTL. ``make signoff`` rebuilds release 1.0, then the ECO,
 and runs both configurations and the routed checks on both databases.

@@ -89,3 +89,15 @@ eco1-timing-compare:
 	$(PYTHON) eco/flow/compare_timing.py --before $(BUILD)/signoff/sac/timing --after $(BUILD)/signoff/sac_eco1/timing \
 		--new-prefix u_config/ --new-prefix u_regport/ > $(ECO1_BUILD)/sac/timing_compare.txt; \
 		status=$$?; cat $(ECO1_BUILD)/sac/timing_compare.txt; exit $$status
+
+# Exceptions of the ECO's frozen table
+# Written from the change stage's database and compared with the committed
+# file, which the sign-off configuration includes.
+.PHONY: eco1-frozen-except
+ECO1_EXCEPT = signoff/sac_eco1_except.toml
+eco1-frozen-except: $(ECO1_CHANGE_ODB)
+	SAC_EXCEPT_ODB=$(ECO1_CHANGE_ODB) SAC_EXCEPT_STATE=$(ECO1_RESULTS)/6_0_eco1_state.tcl \
+		SAC_EXCEPT_TOML=$(ECO1_SAC)/frozen_except.toml openroad -no_init -no_splash -exit eco/flow/frozen_except.tcl
+	@if cmp -s $(ECO1_SAC)/frozen_except.toml $(ECO1_EXCEPT); then echo "Frozen exceptions: $(ECO1_EXCEPT) is up to date"; \
+	else diff $(ECO1_EXCEPT) $(ECO1_SAC)/frozen_except.toml | head -20; \
+		echo "Frozen exceptions: error: $(ECO1_EXCEPT) differs from $(ECO1_SAC)/frozen_except.toml"; exit 1; fi
