@@ -329,10 +329,58 @@ it took 609, 550 and 455 wires, 1,221 nets in all, and the grid shifted by
 nets that makes 3,927 nets to route (3.7%), under the limit of 5,238. The
 route stage now clears the wires of all three grids; it has not yet run.
 
+Rebuild on a new machine and change stage eco1-9
+------------------------------------------------
+
+The build folder was empty on a new machine, so release 1.0 was rebuilt
+with ``make final NUM_CORES=8`` (runs ``synth-8`` to ``route-8`` and the
+change stage ``eco-8``). It gave the same 45 hold buffers at global route
+and the same 86 flavour swaps as ``eco-6``, 0 routing violations, and
+``make views`` wrote a LEF and two Liberty models byte for byte equal to
+the committed ones. The stages took longer than on the previous machine.
+
+.. table:: Stage times of the rebuild (minutes, 8 threads)
+
+   ============================  =============  =================
+   Stage                         ``route-8``    ``route-6``
+   ============================  =============  =================
+   synthesis                     8.2            7.3
+   global placement              15.3           17.0
+   resizing, detailed placement  23.0           17.0
+   clock tree                    22.3           12.1
+   global route with repair      47.1           26.2
+   detailed route                134.2          105.6
+   ============================  =============  =================
+
+A CI rehearsal ran beside the clock tree and global route, which accounts
+for part of their time. The change stage of run ``eco1-9`` (8.3 minutes)
+gave the figures of ``eco1-8``: 1,765 cells added (1,512 gates and 128
+flops of the cones, 105 load, 8 clock, 8 scan-enable and 4 hold buffers),
+653 release gates removed, 2,706 nets to route, setup estimate -4.30 ps at
+SS and hold +6.97 ps at FF, one release endpoint newly negative
+(``u_layernorm/gain_product_q[4][18]``, -0.70 ps from +2.16 ps).
+
+The frozen group of a copy of ``signoff/sac_eco1.toml`` whose layout is the
+change stage's database failed on two items:
+
+.. code-block:: text
+
+   fail placement: 653 changes: u_config._7949_ (removed), u_config._7950_ (removed), ... and 648 more
+   fail clock_tree: 136 changes: eco1_clkbuf_0 (added), eco1_clkbuf_1 (added), ... and 131 more
+
+The removed fillers were not reported, and the group gave
+``nets_rerouted=1616`` for that database (kept nets whose wires were
+destroyed). ``make eco1-frozen-except`` now writes the 653 removed gates
+and two patterns for the 8 clock buffers and 128 flops into
+``signoff/sac_eco1_except.toml``, which the configuration includes. With
+it the same group passed 7 of 7 items. The route stage was not started
+on this build, because the rebuild took about four and a half hours and
+the route's first iterations take about half an hour each.
+
 Not yet run
 -----------
 
-The end of the repair passes, the finishing steps (``make eco1-final``),
-the sign-off run of ``signoff/sac_eco1.toml`` (its frozen ``except`` list is
-still to be written from the first failure), the ECO's views and their
-read-back, and the routed checks on the ECO's database.
+The route stage with the wires cleared at the edges of the first three
+iterations' workers, the finishing steps (``make eco1-final``), the sign-off
+run of ``signoff/sac_eco1.toml`` on the routed database, the ECO's views
+and their read-back, and the routed checks on the ECO's database.
