@@ -337,7 +337,10 @@ with ``make final NUM_CORES=8`` (runs ``synth-8`` to ``route-8`` and the
 change stage ``eco-8``). It gave the same 45 hold buffers at global route
 and the same 86 flavour swaps as ``eco-6``, 0 routing violations, and
 ``make views`` wrote a LEF and two Liberty models byte for byte equal to
-the committed ones. The stages took longer than on the previous machine.
+the committed ones. The whole sign-off run ``signoff-10`` of ``signoff/sac.toml`` on that
+build (``-j 8``, 47 minutes) gave ``SIGNOFF PASS sac: 30 passed; not
+applicable: frozen, antenna, levels, faults``, the lock and the rebuilt
+views among them. The stages took longer than on the previous machine.
 
 .. table:: Stage times of the rebuild (minutes, 8 threads)
 
