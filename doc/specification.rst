@@ -716,8 +716,10 @@ moves.
 A 1.0 net that would gain many loads, or a long branch, gets one new buffer
 beside its driver instead, so that its 1.0 paths see one more short pin.
 This applies first to the result registers, whose outputs feed the
-``res_*`` ports against a 400 ps output delay. Electrical repair (slew,
-capacitance, fanout) then runs on the new and changed nets.
+``res_*`` ports against a 400 ps output delay. No electrical repair (slew,
+capacitance, fanout) runs in the stage, because ``repair_design`` stops on
+the do-not-touch nets of release 1.0 (RSZ-3006). The electrical check of
+the ECO's sign-off is therefore open and listed in ``signoff/pending``.
 
 The new flops are scan flops from the start (``SDFH``, like the rest). They
 take their clock from new clock buffers, each driven from a ``clk_core``

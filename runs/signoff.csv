@@ -17,3 +17,8 @@ sac,setup_slack_ns,0.005761
 sac,synth_cells,95663
 sac,timed_endpoints,33802
 sac,wire_length_um,569231
+sac_eco1,bench_event_interval_cycles,280
+sac_eco1,bench_latency_cycles,299
+sac_eco1,bench_stream_end_ns,25833.7
+sac_eco1,bench_stream_start_ns,19823.9
+sac_eco1,synth_cells,95653
