@@ -154,37 +154,37 @@ had only the requirements and the plan.
      - Comparing the mapped cones of a fresh synthesis with those of release 1.0 marks most registers as changed, because synthesis maps unchanged logic differently when the RTL around it changes (4,839 of 7,964 registers in a trial of the flow's own synthesis, 75,953 gates to copy).
      - Registers are compared by the function of their next-state cones, computed by simulation on shared random leaf values and proved where they differ. Only registers whose function changed are edited, and copied cones stop at every net whose function already exists in the 1.0 database.
      - ECO stage report (changed registers, cells added), equivalence check of the ECO's sign-off run
-     - stage ran (``eco1-1``): 32 changed and 128 new registers, 1,512 gates copied, 1,216 bits reused; equivalence not run
+     - stage ran (``eco1-1``): 32 changed and 128 new registers, 1,512 gates copied, 1,216 bits reused; equivalence and RTL proof passed in ``signoff-12`` on ``eco1-10``
    * - E2
      - high
      - Hanging 16 new flops on each of several 1.0 clock leaves delays the 1.0 registers on those leaves by 6 to 9 ps at SS, against a setup slack of 5.8 ps, and loading the result registers with the count branch adds up to 59 ps to the ``res_*`` output paths. Neither is a changed path that the repair may touch.
      - The new flops hang on new clock buffers, each driven from a 1.0 leaf that gains one pin. A 1.0 driver that gains loads gets a new buffer beside it, so its net gains one short pin. Every 1.0 endpoint's slack is compared before and after.
      - Timing of the ECO's sign-off run in both modes at every corner, endpoint comparison in the ECO record
-     - in the stage (8 clock buffers, 105 load buffers); sign-off timing not run
+     - open: in the stage (8 clock buffers, 105 load buffers); ``signoff-12`` on ``eco1-10`` misses setup at SS by 51.8 ps on a new counter path and clock slew at TT on 9 new flops; the endpoint comparison with the release was not run
    * - E3
      - medium
      - The utilization band of 53.5 to 54.5% leaves 167 um2 above the 1.0 figure of 54.02%, and 2,500 added cells of the 1.0 average size would need 307 um2.
      - The added area is budgeted against the band, and utilization is checked on the ECO's routed database. The splice of E1 adds about 100 um2.
      - Routed checks on the ECO database (utilization)
-     - not run on a routed ECO database; 54.44% on a trial on the global-route database
+     - passed: 54.44% on the routed database of ``eco1-10``
    * - E4
      - medium
      - The 128 new scan-enable pins (131 fF) and the new loads on 1.0 register outputs land on 1.0 nets whose drivers were sized for their old loads, and nothing repairs slew, capacitance or fanout on them.
      - Electrical repair runs on the new and changed nets before routing, and the new flops' scan enable comes from new buffers.
      - Electrical checks of the ECO's sign-off run
-     - open: repair_design stops on do-not-touch nets (RSZ-3006), so the new nets are not repaired electrically
+     - open: repair_design stops on do-not-touch nets (RSZ-3006), so the new nets are not repaired electrically; ``signoff-12`` on ``eco1-10``: 32 pins over the 320 ps slew limit at SS, worst 369.4 ps
    * - E5
      - low
      - One run of 128 flops makes one chain 1,112 flops long against 983 or 984 for the others, so every test pattern takes 13% longer.
      - The new flops go into four ``clk_core`` chains that pass the south-east, as four runs of 32, each even so the chains keep their polarity.
      - Scan flush of the ECO's final netlist, chain table in the integration notes
-     - in the stage: chains of 1,015 or 1,016 and 983 or 984; scan flush passed on a trial netlist only
+     - passed: chains of 1,015 or 1,016 and 983 or 984; scan flush of the final netlist of ``eco1-10`` passed (9 chains, 8,082 flops)
    * - E6
      - low
      - The frozen placement and the target of no moved start cell are not defined for removed cells and for filler cells placed again.
      - Filler cells are left out of the comparison, every removed start cell is listed with its reason, and the goal counts moved cells only.
      - Frozen check of the ECO's sign-off run
-     - frozen check not run
+     - passed: frozen check of ``signoff-12`` on ``eco1-10`` (7 of 7 items)
    * - E7
      - low
      - A sentence of the register map about the memories' word layout followed the new counters' paragraph and read as if it described them.

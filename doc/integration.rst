@@ -280,9 +280,9 @@ grow by 32 flops and keep their polarity. In the ECO stage of run
    8      ``clk_reg``   87     inverted
    =====  ============  =====  =========================
 
-The ECO's database is not yet routed to its end or signed off, so no views
-of it are committed and none of release 1.0's figures above apply to it
-yet.
+The ECO's database is routed but not signed off (it misses setup at SS
+and two slew limits, as the README says), so no views of it are committed
+and none of release 1.0's figures above apply to it yet.
 
 Memory timing views
 -------------------

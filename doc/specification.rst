@@ -706,12 +706,12 @@ they reuse, and the changed registers' data pins moved to the new logic.
 Gates that then drive nothing are removed, repeatedly, down to the
 registers. A new cell starts at the mean position of the pins it connects
 to, repeated until the positions settle, which puts the counters next to
-``u_config`` in the south-east. The new cells are then spread over tiles
-of 5 um, each taking new cells up to a tenth of its free row area and
-passing the rest to the nearest tile with room, because unspread they
-piled up in a few tiles and detailed routing did not converge there.
-Detailed placement legalizes the new cells alone. No cell of release 1.0
-moves.
+the ``u_config`` registers, south-west of the die's centre. The new cells
+are then spread over tiles of 5 um, each taking new cells up to a tenth
+of its free row area and passing the rest to the nearest tile with room,
+because unspread they piled up in a few tiles and detailed routing did
+not converge there. Detailed placement legalizes the new cells alone. No
+cell of release 1.0 moves.
 
 A 1.0 net that would gain many loads, or a long branch, gets one new buffer
 beside its driver instead, so that its 1.0 paths see one more short pin.

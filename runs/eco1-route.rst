@@ -380,10 +380,98 @@ it the same group passed 7 of 7 items. The route stage was not started
 on this build, because the rebuild took about four and a half hours and
 the route's first iterations take about half an hour each.
 
+Route stage eco1-10 and the ECO's sign-off run signoff-12
+---------------------------------------------------------
+
+The build folder was empty again on another machine. ``make final
+NUM_CORES=8`` rebuilt release 1.0 in 2 h 24 min (runs ``synth-9`` to
+``route-9`` and ``eco-9``), with the same 86 flavour swaps and 0 routing
+violations; the detailed route took 69 minutes. The change stage of run
+``eco1-10`` gave the figures of ``eco1-9``, and ``make eco1-frozen-except``
+found the committed exception list up to date. The route stage then ran
+to its end for the first time:
+
+.. code-block:: text
+
+   ECO: 1221 kept wires cleared at worker edges
+   ECO: nets rerouted: 3927 of 104764 signal nets (3.75%)
+   ECO: detailed route violations: 0, antenna violations 0 before repair and 0 after
+   ECO: run time: change 3 min 56 s, routing 48 min 30 s
+
+No DRT-1231 came, so the retry did not run. The first sign-off run of
+``signoff/sac_eco1.toml`` on it (``signoff-11``) ran beside a run of the
+release's configuration and was stopped by the kernel's out-of-memory
+killer after 17 minutes. The whole run ``signoff-12`` then ran alone
+(``-j 12 --record``, 23 minutes):
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed
+         fail setup/func/SS: -0.051813 ns (at least 0), u_config/trigger_count_q[2][2]$_SDFFCE_PN0P_/QN to u_config/trigger_count_q[2][23]$_SDFFCE_PN0P_/D; 37 of 17081 endpoints miss, by 0.5326 ns in all
+   FAIL  clocks       14 of 16 items passed
+         fail slew/func/TT: 73.793 ps (at most 60), u_config/trigger_count_q[1][6]$_SDFFCE_PN0P_/CLK; 9 of 8082 pins over
+   OPEN  electrical   11 of 13 items passed
+         fail slew/func/SS: 32 pins over; worst u_config/eco1__10862_/A 0.3694 ns (at most 0.32), ...
+   SIGNOFF FAIL sac_eco1 (not signed off): 26 passed; failed: slack, clocks, record; open: electrical; not applicable: antenna, rebuilt, levels, faults
+
+The shift mode failed the same slew items with the same pins. Record
+failed only on its pending row, which had nothing left to cover once the
+run wrote the ECO's figures into ``runs/signoff.csv``. Frozen, goals,
+equivalence, the RTL proof, gate-level simulation, power, static IR drop,
+routing, DRC and LVS passed.
+
+.. table:: Release 1.0 and ECO 1 (sign-off runs signoff-9 and signoff-12)
+
+   ==========================  ================  ================
+   Figure                      ``route-7``       ``eco1-10``
+   ==========================  ================  ================
+   setup WNS at SS (ps)        +5.76             -51.81
+   hold WNS at FF (ps)         +4.40             +2.46
+   clock slew at TT (ps)       not read          73.8
+   wire length (um)            569,231           618,746
+   power (mW)                  47.2              47.6
+   static IR drop              not read          2.34%
+   utilization                 54.02%            54.44%
+   cells added, removed        none              1,765, 653
+   nets rerouted (goal 5,238)  none              5,195
+   ==========================  ================  ================
+
+The release column comes from ``runs/signoff.csv`` (run ``signoff-9``)
+and the release records. Runs ``route-7`` to ``route-9`` are the same
+build, and ``route-9`` was not signed off again here.
+
+All three misses sit in the new logic, and all three follow from long
+nets. The picture shows the added cells (yellow) spread in piles over
+about 110 by 80 um south-west of the die's centre. Each new clock buffer
+(``BUFx8``) drives 16 flops spread over several tiles, and the new gates
+and the ``SDFHx1`` flops drive nets across tiles with no electrical
+repair. The worst setup path is the carry of counter 2 through nine
+cells (``OR``, ``NOR``, ``AO`` and ``OA`` gates and two buffers) with up
+to 22 fF on its nets. The change
+stage had estimated this path at -4.30 ps from global-route parasitics.
+Sign-off counts 5,195 rerouted nets, near the goal of 5,238, against the
+3,927 whose wires the stage cleared. The other 1,268 are most likely nets
+whose wires the router moved to make room. Wire length grew
+by 8.7%, far more than 1,765 small cells need.
+
+.. image:: pictures/eco1-10-small.png
+   :width: 600
+
+The misses are listed in ``signoff/pending`` with these figures. The
+ECO's routed checks (``make eco1-routed-checks``) passed: slices, SLVT
+share 3.95%, utilization 54.44%, softmax bound, four-state run, and the
+scan flush of 9 chains and 8,082 flops. The run ``signoff-13`` (``--only slack,clocks,electrical,record``) on the
+same database, with the rows in place, gave OPEN on slack, clocks and
+electrical and passed record (4 of 4 items), so a whole run of this build
+would end with SIGNOFF OPEN, the 26 other checks of ``signoff-12`` being
+unchanged. That whole run was not made.
+
 Not yet run
 -----------
 
-The route stage with the wires cleared at the edges of the first three
-iterations' workers, the finishing steps (``make eco1-final``), the sign-off
-run of ``signoff/sac_eco1.toml`` on the routed database, the ECO's views
-and their read-back, and the routed checks on the ECO's database.
+A repair of the three misses on the routed database, the ECO's views with
+``[[rebuilt]]`` and their read-back, the endpoint comparison with the
+release (``make eco1-timing-compare``, which needs the release's sign-off
+run in the same build), and the release run of the ECO. The release's own
+sign-off run was started beside ``signoff-11`` and stopped with it, so
+``make signoff`` as a whole was not repeated on this build.

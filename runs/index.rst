@@ -67,6 +67,9 @@ Records of the runs that decided something are beside this table.
    route-8    5045e3f     detailed route    -20.82      not read    +4.40     0         0      not read     eco1-route
    eco-8      5045e3f     change (swaps)    +5.76       0           +4.40     0         0      not read     eco1-route
    eco1-9     5045e3f     ECO change only   -4.30 est.  not read    +6.97     not read  none   not read     eco1-route
+   route-9    5045e3f     detailed route    -20.82      not read    +4.40     0         0      not read     eco1-route
+   eco-9      5045e3f     change (swaps)    +5.76       0           +4.40     0         0      not read     eco1-route
+   eco1-10    5045e3f     ECO routed        -51.81      -532.6      +2.46     not read  0      18,120       eco1-route
    =========  ==========  ================  ==========  ==========  ========  ========  =====  ===========  =================================
 
 Area is the flow's design area (standard cells and macros); for ``eco-3``
@@ -81,7 +84,10 @@ record. Runs ``synth-7`` to ``grt-8``, which lead to ``route-7``, rebuilt
 release 1.0 from an empty build folder and gave the same hold buffers (654
 and 45) and the same 86 flavour swaps as ``synth-6`` to ``grt-7``; runs
 ``synth-8`` to ``grt-9``, which lead to ``route-8``, did so again on a new
-machine, and their views equal the committed ones. The ECO
+machine, and their views equal the committed ones, as did ``synth-9`` to
+``grt-10``, which lead to ``route-9``, on another one. Row ``eco1-10``
+gives the figures of the ECO's sign-off run ``signoff-12``, and its area
+is that run's cell and macro area. The ECO
 rows give the ECO stage's own estimates on the patched RTL's cones (the RTL
 commit is the release's; the patches are in ``eco/``). For ``eco1-4`` to
 ``eco1-6`` the DRC column is the detailed router's count of violations in
