@@ -471,7 +471,9 @@ Not yet run
 
 A repair of the three misses on the routed database, the ECO's views with
 ``[[rebuilt]]`` and their read-back, the endpoint comparison with the
-release (``make eco1-timing-compare``, which needs the release's sign-off
-run in the same build), and the release run of the ECO. The release's own
-sign-off run was started beside ``signoff-11`` and stopped with it, so
-``make signoff`` as a whole was not repeated on this build.
+release (``make eco1-timing-compare``), and the release run of the ECO.
+The release's own sign-off run was started beside ``signoff-11`` and
+stopped with it. It ran again alone as ``signoff-14`` (``-j 6``, 32
+minutes) and gave ``SIGNOFF PASS sac: 30 passed``, and ``make
+routed-checks`` passed on ``route-9``. ``make signoff`` as a whole, one
+command, was not run on this build.
